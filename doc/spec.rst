@@ -1,0 +1,454 @@
+=========================
+Osmanthus-MHP specification
+=========================
+
+Osmanthus-MHP is the illumination-compensated multi-hypothesis inter predictor of the decoder test chip.
+For each block it fits a local illumination compensation (LIC) model per reference list from the block's
+templates, applies it to the L0 and L1 prediction samples, forms the weighted bi-prediction, blends up to
+two extra hypotheses over an intermediate buffer, and sends 10-bit prediction samples to the
+reconstruction partition.
+The block is one flat ASAP7 hard macro, top module ``osmanthus_mhp``, clocked by ``clk_core`` at
+1.188 GHz (841.75 ps) and by ``clk_fabric`` at 400 MHz for its AHB-Lite register port.
+
+The ports, registers and the outcome of colliding requests are given in the interface description.
+This document gives the function, the arithmetic, the sequencing, the resets and the physical plan.
+
+Sizes
+=====
+
+``LANES`` is the number of samples processed per cycle.
+It is 8, which gives 8 x 1.188 = 9.5 Gsamples/s against the 2.99 Gsamples/s of 8K60 4:2:0
+(7680 x 4320 x 1.5 x 60), enough for three passes over every sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - lanes
+     - 8
+   * - beat
+     - 8 samples of one block in raster order
+   * - block
+     - width and height 4 to 64, powers of two, 2 to 512 beats
+   * - template count N
+     - 4 to 256, a power of two, 1 to 64 template beats of four samples
+   * - descriptor queue
+     - 4 descriptors
+   * - template queue
+     - 128 words of four samples per list (512 samples, two blocks at N = 256)
+   * - reference result queue
+     - 4 blocks
+   * - intermediate buffer
+     - two pairs of 256 x 128 RAMs, 512 beats of eight 16-bit samples per pair
+   * - output queue
+     - 16 beats
+
+Sample formats
+==============
+
+Template samples are 10-bit unsigned.
+A prediction sample is 16-bit signed two's complement at 14-bit precision, that is a 10-bit sample
+value times 16.
+Scale ``a`` is signed 8-bit with 5 fraction bits (1.0 is 32).
+Offset ``b`` is signed 16-bit at the prediction precision.
+
+In the formulas below every right shift is arithmetic and rounds half up:
+``rnd(x, s) = (x + 2^(s-1)) >> s`` for ``s >= 1``.
+``sat16(x)`` limits ``x`` to -32768 .. 32767 and ``clip10(x)`` limits it to 0 .. 1023.
+
+Block descriptor
+================
+
+A descriptor is one 64-bit beat on ``desc_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``wcode``
+     - block width is ``4 << wcode``, 0 to 4
+   * - 5:3
+     - ``hcode``
+     - block height is ``4 << hcode``, 0 to 4
+   * - 8:6
+     - ``tcode``
+     - template count ``N = 4 << tcode``, 0 to 6
+   * - 9
+     - ``lic0``
+     - LIC on list 0
+   * - 10
+     - ``lic1``
+     - LIC on list 1
+   * - 13:11
+     - ``widx``
+     - bi-prediction weight index, 0 to 4
+   * - 15:14
+     - ``extra``
+     - number of extra hypotheses, 0 to 2
+   * - 16
+     - ``alpha1``
+     - weight of extra hypothesis 1: 0 is 1/4, 1 is -1/8
+   * - 17
+     - ``alpha2``
+     - weight of extra hypothesis 2: 0 is 1/4, 1 is -1/8
+   * - 23:18
+     - reserved
+     - zero
+   * - 31:24
+     - ``tag``
+     - block tag, reported in ``LAST_TAG`` and ``ERROR``
+   * - 63:32
+     - reserved
+     - zero
+
+A descriptor is malformed when ``wcode``, ``hcode`` or ``widx`` is above 4, ``tcode`` is above 6,
+``extra`` is 3, or a reserved bit is set.
+A malformed descriptor is still processed, with ``wcode``, ``hcode`` and ``widx`` above 4 taken as 4,
+``tcode`` above 6 taken as 6, ``extra`` of 3 taken as 2, and reserved bits ignored.
+The first malformed descriptor after the ``ERROR`` register is cleared sets ``ERROR.DESC`` and records its
+tag and the error code of the interface description.
+This keeps the block in step with the neighbor, which sends beats for the block as it described it.
+
+A block has ``B = (4 << wcode) * (4 << hcode) / 8`` beats in each pass.
+``tcode`` is used only when ``lic0`` or ``lic1`` is set.
+
+Stream order
+============
+
+The neighbor sends every block's descriptor before any of the block's template or hypothesis beats.
+After that the three streams (reference templates, reconstructed template, hypotheses) are independent
+of each other: no beat of one stream waits for a beat of another stream of a later block.
+
+* A block with ``lic0`` or ``lic1`` set has ``N/4`` reference template beats and ``N/4`` reconstructed
+  template beats. Each reference beat carries four samples of both lists, also when only one list has
+  LIC on.
+* A block with both clear has no template beats, and neither waits for nor uses a parameter set.
+* Every block has ``(1 + extra) * B`` hypothesis beats: the B beats of pass 0, then the B beats of each
+  extra hypothesis in order.
+
+Template statistics
+===================
+
+For each LIC block and each list ``l``, with ``x`` the list's reference template samples and ``y`` the
+reconstructed template samples, both in stream order (sample ``i`` of each goes together):
+
+::
+
+   Sx  = sum x_i          (18 bits)
+   Sxx = sum x_i * x_i    (28 bits)
+   Sy  = sum y_i          (18 bits)
+   Sxy = sum x_i * y_i    (28 bits)
+
+Sample ``j`` of a template beat (bits ``10j+9 .. 10j``) is sample ``4t + j`` of the template, where ``t``
+counts the block's beats from 0.
+The four samples of a beat are summed and accumulated in one cycle: each accumulator's feedback add closes
+within one clk_core cycle.
+
+Parameter fit
+=============
+
+With ``n = log2 N`` the least-squares fit of ``y = a x + b`` gives, per list:
+
+::
+
+   D = (Sxx << n) - Sx * Sx          (0 .. 2^36, 37 bits signed)
+   M = (Sxy << n) - Sx * Sy          (37 bits signed)
+
+If ``D = 0`` (flat reference template) the scale is ``a = 32``.
+Otherwise the division uses most-significant-one normalization and a 64-entry reciprocal table:
+
+::
+
+   k   = index of the most significant one of D (0 .. 36)
+   idx = (D >> (k - 6)) & 63     if k >= 6
+         (D << (6 - k)) & 63     if k <  6
+   R   = RECIP[idx],  RECIP[i] = floor((2^22 + 64 + i) / (2 * (64 + i)))   (32768 .. 16513)
+   a   = min(127, max(-128, (M * R + 2^(k+9)) >> (k+10)))
+
+``RECIP[i]`` is 2^21 / (64 + i) rounded half up, so ``R / 2^(k+15)`` approximates ``1/D`` to about 1/128.
+The offset follows from the scale:
+
+::
+
+   b = sat16( rnd( (Sy << 5) - a * Sx, n + 1 ) )
+
+This is ``16 (Sy - a Sx / 32) / N`` rounded, the offset of the means at the prediction precision.
+For ``D = 0`` it is the offset of the means with scale 1.0.
+A list with LIC off gets ``a = 32`` and ``b = 0``, which leaves its samples unchanged.
+
+Prediction
+==========
+
+Pass 0 takes L0 sample ``p0`` and L1 sample ``p1`` of each lane:
+
+::
+
+   q0 = sat16( rnd(a0 * p0, 5) + b0 )
+   q1 = sat16( rnd(a1 * p1, 5) + b1 )
+   v  = sat16( rnd(w0 * q0 + w1 * q1, 3) )
+
+with ``w1`` = -2, 3, 4, 5, 10 for ``widx`` 0 to 4 and ``w0 = 8 - w1``.
+
+Each extra hypothesis pass takes the hypothesis sample ``h`` from the L0 field (the L1 field is ignored)
+and the intermediate sample ``v`` of the previous pass:
+
+::
+
+   v' = sat16( rnd( (8 - c) * v + c * h, 3 ) )
+
+with ``c = 2`` for weight 1/4 and ``c = -1`` for weight -1/8.
+
+The last pass of a block sends ``clip10(rnd(v, 4))`` to the output.
+
+Passes and the intermediate buffer
+==================================
+
+Each pass moves one beat per cycle.
+Pass 0 with no extra hypothesis goes to the output.
+Otherwise pass 0 writes the intermediate buffer, and each extra pass reads the pair that the pass before
+it wrote, blends its hypothesis in, and either writes the other pair or, as the last pass, goes to the
+output.
+The pair written toggles on every pass that writes the buffer.
+Word ``w`` of a block (its beat ``w``) lies in RAM ``w mod 2`` of the pair, at address ``w / 2``.
+
+Every RAM is single-ported, so a read and a write of one RAM in one cycle must never happen.
+A pass reads a beat at a fixed number of cycles after the beat is issued to the lanes and writes it at a
+fixed, larger number of cycles after issue, and the difference between the two is odd.
+In a gapless stream of issues the word that one pass writes and the word that the next pass reads in the
+same cycle then always lie in different RAMs, because a block has an even number of beats.
+After a gap the two can meet, so the issue logic holds a beat for a cycle when its read would meet a
+write in the same RAM.
+It also holds the first beats of a pass until the previous pass has written the words that they read,
+which only happens for blocks shorter than the write latency.
+The hypothesis input has a small queue behind the port registers, and ``hyp_ready`` follows only the
+space in that queue, so that these decisions are taken at issue, where every write slot is known.
+
+Parameter sets
+==============
+
+Each lane holds an active and a shadow parameter set (``a0, b0, a1, b1``).
+The fitted parameters of a block are loaded into every lane's shadow set.
+The active set is replaced at the first beat of each block's pass 0, carried down the pipeline with the
+data: by the shadow set for a LIC block, and by ``a = 32, b = 0`` for both lists for a block with both LIC
+enables clear.
+Only one fitted set can be reserved at a time.
+It is reserved when the last reconstructed template beat of a LIC block is accepted and released when the
+block's first beat swaps it into the active set.
+While it is reserved, ``rectpl_ready`` stays low for the last beat of the next LIC block, so the shared
+solver never holds two blocks and a shadow set is never overwritten before it is used.
+Reference template blocks enter the reference side at least two cycles apart.
+
+Template latency
+================
+
+The template latency is counted in clk_core cycles from the edge that transfers a LIC block's last
+reconstructed template beat to the edge that loads both lists' scale and offset into the shadow sets of
+every lane.
+It is at most 24 cycles.
+``LATENCY`` reports the last and the largest value.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - port register and template queue word read one ahead
+     - 2
+   * - products, four-sample sums and accumulation
+     - 4
+   * - ``Sx * Sy`` and numerator
+     - 3
+   * - scale: product with the reciprocal, shift, round and clip
+     - 4
+   * - offset, then list 1 one cycle behind list 0
+     - 4
+   * - distribution to every lane and shadow load
+     - 4
+   * - total (limit 24)
+     - 21
+
+The denominator, its normalization and its reciprocal are computed after the reference template, before
+the reconstructed template arrives, and are kept with ``Sx`` in the reference result queue.
+
+Throughput
+==========
+
+In steady state one beat of ``LANES`` samples is issued per cycle over all passes.
+A 64x64 block with two extra hypotheses takes 3 x 512 = 1,536 cycles plus the template latency.
+Cycles are lost only when the hypothesis stream has a gap, when the output queue has no credit, when a
+LIC block's parameters are not yet loaded, after a gap that would make a buffer read meet a write, and
+after a pass of a block with fewer beats than the write latency.
+For the sustained workload (back-to-back 64x64 blocks with two extra hypotheses, output always ready,
+templates ahead) the rate is at least 7.76 samples per cycle.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk_core``
+     - 841.75 ps
+     - everything but the AHB slave and the fabric side of the register bridge
+   * - ``clk_fabric``
+     - 2.5 ns
+     - the AHB slave and the fabric side of the register bridge
+
+The two clocks are asynchronous.
+Register accesses cross through a four-phase request and acknowledge handshake, each direction through a
+two-stage synchronizer, with the address, write data and read data held in registers that take no reset
+and load only when a new request is raised.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_fabric_n`` are active low.
+Each passes through a two-stage synchronizer in its own domain, for assertion and for release, and the
+synchronized reset is applied synchronously to every register of the domain.
+A reset therefore takes effect at the second rising edge of its clock after the pin falls and is released
+at the second rising edge after the pin rises.
+Clock gates are enabled while their domain is in reset, so gated registers are reset too.
+Every ready output, ``pred_valid`` and ``ahb_hreadyout`` come from registers, and each ready output and
+``pred_valid`` is also gated by the synchronized reset, so it is low in every cycle in which the domain is
+in reset, starting with the first cycle of the reset.
+No transfer completes on an edge at which the domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_core_n``
+     - 16 clk_core cycles (13.5 ns)
+     - the whole datapath, every queue, the core registers and the core side of the bridge
+   * - ``rst_fabric_n``
+     - 4 clk_fabric cycles (10 ns)
+     - the AHB slave and the fabric side of the bridge
+
+The core reset must last 16 cycles so that its synchronized state is seen by the fabric side, which
+samples it at 400 MHz through two stages, and answers pending and new AHB transfers with ERROR.
+Both resets may be asserted together or apart, in any order.
+
+A core reset alone clears all blocks in flight and every queue.
+The neighbor restarts its streams after the reset with a new descriptor.
+While the core domain is in reset every ready output and ``pred_valid`` are low, and the AHB slave
+answers every transfer with an ERROR response.
+A register write that the core had received before its reset either completed before the reset or is
+lost with the rest of the core state.
+
+A fabric reset alone clears the AHB slave and drops the request to the core.
+The core keeps its registers, and a request that it had already seen is carried out once.
+The held address and data are never changed by the reset, so a register that is written around a fabric
+reset holds either its old or its new value, never a mix of the two.
+After the reset the AHB slave waits until the core has ended any earlier handshake before it starts the
+next one.
+
+In test mode (``test_mode`` high) the reset synchronizers are bypassed and the clock gates are enabled,
+so that the scan clock and the reset pins control every scan register directly.
+
+Test
+====
+
+Every register is a scan register with a synchronous reset, except the synchronizers, which stay off the
+chains.
+Sixteen chains on clk_core (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on clk_fabric
+(``scan_in[16]`` to ``scan_out[16]``) are stitched by location after placement.
+``scan_en`` selects shift.
+The scan ports are in the RTL, with the scan outputs driven low until the chains are stitched.
+ASAP7 scan flops have an inverting output, so a chain can invert its data between scan in and scan out.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``osmanthus_mhp``
+     - top level: port registers' owners, reset synchronizers, scan ports
+   * - ``mhp_desc_fifo``
+     - descriptor port register, checks, four-entry queue read by the scheduler and by the template side
+   * - ``mhp_tpl_queue``
+     - one list's reference template in a 128x64 two-port RAM, four samples a word
+   * - ``mhp_tpl_stats``
+     - template port registers, reference side (``Sx``, ``Sxx``, denominator, normalization and
+       reciprocal, reference result queue), cross side (``Sy``, ``Sxy``), parameter reservation
+   * - ``mhp_param_solver``
+     - numerator, scale and offset, list 0 then list 1, shared
+   * - ``mhp_param_dist``
+     - pipelined fan-out of the parameters to every lane, latency count
+   * - ``mhp_lane``
+     - one lane: hypothesis port register and queue slice, active and shadow parameters, LIC on L0 and L1,
+       weighted bi-prediction
+   * - ``mhp_blend``, ``mhp_blend_slice``
+     - extra hypotheses over the intermediate buffer, output rounding and clip, one slice per lane
+   * - ``mhp_ibuf``
+     - four 256x128 RAMs as pairs A and B, with read capture and write registers beside them
+   * - ``mhp_sched``
+     - block and pass sequencing, issue with read and write slot tracking, parameter swap, output credits
+   * - ``mhp_out_fifo``
+     - 16-beat output queue and ``pred_data`` port register
+   * - ``mhp_regs``
+     - registers in the core domain
+   * - ``mhp_ahb_slave``, ``mhp_reg_bridge``
+     - AHB-Lite slave on clk_fabric and the handshake into clk_core
+   * - ``mhp_sync``, ``mhp_reset_sync``, ``mhp_clock_gate``, ``mhp_tpl_ram``, ``mhp_buf_ram``
+     - the only modules that instantiate synchronizer, clock-gate or RAM cells
+
+Signals between units
+---------------------
+
+All are in the clk_core domain.
+``rst`` is the synchronized core reset, active high.
+A pulse is high for one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``sd_valid``, ``sd_pop``, ``sd_data[31:0]``
+     - descriptor queue, scheduler
+     - head descriptor for the scheduler, in the descriptor layout with malformed fields already replaced
+       and reserved bits zero; ``sd_pop`` takes it
+   * - ``td_valid``, ``td_pop``, ``td_tcode[2:0]``, ``td_lic[1:0]``
+     - descriptor queue, template side
+     - next descriptor with ``lic0`` or ``lic1`` set; other descriptors are skipped on this port
+   * - ``desc_error``, ``desc_error_code[4:0]``, ``desc_error_tag[7:0]``
+     - descriptor queue, registers
+     - pulse when a malformed descriptor is accepted
+   * - ``ctrl_enable``
+     - registers, descriptor queue
+     - ``CTRL.ENABLE``
+   * - ``par_slot_free``
+     - scheduler, template side
+     - no parameter set is reserved; falls the cycle after ``par_slot_take``
+   * - ``par_slot_take``
+     - template side, scheduler
+     - pulse in the cycle after the last reconstructed beat of a LIC block was transferred
+   * - ``lane_par_load[LANES-1:0]``, ``lane_params[48*LANES-1:0]``
+     - parameter distribution, lanes
+     - lane ``i`` loads its shadow set from bits ``48i+47 .. 48i`` (``a0`` in 7:0, ``b0`` in 23:8,
+       ``a1`` in 31:24, ``b1`` in 47:32) at the end of a cycle with its load bit high
+   * - ``par_loaded``
+     - parameter distribution, scheduler
+     - pulse in the cycle in which every lane's load bit is high
+   * - ``lat_valid``, ``lat_cycles[7:0]``
+     - parameter distribution, registers
+     - pulse with the template latency of the block just loaded
+   * - ``blk_done``, ``blk_done_tag[7:0]``
+     - output queue side, registers
+     - pulse when the last prediction beat of a block is transferred
+   * - ``tpl_idle``, ``pred_idle``, ``desc_empty``
+     - units, registers
+     - nothing open or in flight in that unit
