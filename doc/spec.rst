@@ -256,23 +256,29 @@ It is at most 24 cycles.
 
    * - step
      - cycles
-   * - port register and template queue word read one ahead
+   * - products from the template queue word already read ahead
+     - 1
+   * - four-sample sums and accumulation
      - 2
-   * - products, four-sample sums and accumulation
+   * - ``Sx * Sy`` as two 18x9 halves, and the numerator
+     - 2
+   * - scale: two 37x8 halves of the product with the reciprocal, sum with rounding, shift and clip
      - 4
-   * - ``Sx * Sy`` and numerator
+   * - offset of list 0: product and sum, then shift and saturation
+     - 2
+   * - list 1, one cycle behind list 0
+     - 1
+   * - distribution trunk, lane-group registers and the shadow load
      - 3
-   * - scale: product with the reciprocal, shift, round and clip
-     - 4
-   * - offset, then list 1 one cycle behind list 0
-     - 4
-   * - distribution to every lane and shadow load
-     - 4
    * - total (limit 24)
-     - 21
+     - 15
 
 The denominator, its normalization and its reciprocal are computed after the reference template, before
-the reconstructed template arrives, and are kept with ``Sx`` in the reference result queue.
+the reconstructed template arrives, in one pipeline shared by both lists (list 1 one cycle behind), and
+are kept with ``Sx``, the flat flag, ``tcode`` and the LIC enables in the reference result queue.
+An entry is held from the start of the block's reference template until the solver takes the block, so
+at most four blocks can be open on the template side.
+``y`` is the same for both lists, so there is one ``Sy`` accumulator.
 
 Throughput
 ==========

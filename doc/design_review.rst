@@ -1,0 +1,124 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by working concrete cases
+through it: pin and area counts against the floorplan, the timing budgets across boundaries and corners,
+the clock, reset and power plans, and the design's own hazards.
+A second pass over the plan and the requirements added the cases B1 to B4.
+Each row gives the failing case, its severity, the fix and the test or run that covers it.
+Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 32x32 block with two extra hypotheses: pass 1 still writes words 123 to 127 of a RAM in the
+       cycles in which pass 2 reads words 0 to 4 of the same RAM, and a 4x4 block reads words before
+       they are written.
+     - serious
+     - Word ``w`` in RAM ``w mod 2`` of the pair, read and write latencies from issue with an odd
+       difference, a beat held at issue when its read would meet a write of the same RAM, and held
+       until the previous pass has written the word it reads.
+     - ``test=short`` (4x4, 8x8, 16x16 and 64x32 back to back, one and two extra hypotheses, gapless
+       and with random one-cycle gaps), bit-exact; the RAM wrapper's assertion that no RAM is read and
+       written in one cycle, on every run
+   * - R2
+     - Two N = 256 blocks in the usual order: block n+1's reference sums overwrite block n's before block
+       n's reconstruction ends. With N = 4 and late hypotheses, two parameter sets reach one shadow set.
+     - serious
+     - Four-entry reference result queue; one parameter set reserved at a time, the next block's last
+       reconstructed beat held until the swap.
+     - ``test=tpl_ahead``, bit-exact
+   * - R3
+     - ``rst_core_n`` falls just after an edge with ``hyp_valid`` and ``hyp_ready`` high; the registered
+       ready stays high and a transfer is counted on the first edge of the reset.
+     - serious
+     - Each ready output and ``pred_valid`` is its register ANDed with the synchronized reset, which
+       changes only after a clock edge (see B3).
+     - ``test=core_reset`` and ``test=reset_min``: no transfer counted in a cycle in which the core is in
+       reset
+   * - R4
+     - The bridge loads address and data and raises a request; a fabric reset then clears them before the
+       core captures them, and the core writes a wrong register with mixed bits.
+     - serious
+     - Held words take no reset and load only with a new request; a fabric reset drops only the request,
+       and the core completes the handshake.
+     - ``test=fabric_reset``: the fabric reset in each fabric cycle of a write and of a read; old or new
+       value, never a mix; the next access completes
+   * - R5
+     - A clock-gated stage keeps a stale valid from power-up, because its clock is off through the reset,
+       and writes the buffer or the output queue after release.
+     - serious
+     - Each clock gate's enable is ORed with its domain's reset; the reset's minimum length covers the
+       synchronizer and one edge.
+     - sign-off gate-level simulation from random and all-ones starts; the four-state reset simulation
+   * - R6
+     - At 54% and 2:1 an 84 um RAM row leaves a 24 um band, so a 22 um lane column above it would be 85%
+       full.
+     - serious
+     - Lane columns sized to equal free area, the RAM row under lanes 5 to 7 beside the control field,
+       lanes 0 to 4 narrower at full height, pin spacing following the columns.
+     - the first floorplan and placement: each lane column's utilization and the congestion map
+   * - R7
+     - Four open 64x64 blocks at N = 256, and a neighbor that sends every reference template before any
+       reconstruction: the queues fill and the streams wait on each other.
+     - minor
+     - The interface states that the template streams are independent; each queue holds two blocks at
+       N = 256.
+     - ``test=tpl_ahead``: reference templates as far ahead as the queue accepts
+   * - R8
+     - 841.75 ps less uncertainty, setup and OCV leaves about 655 ps of logic a stage, not 700.
+     - minor
+     - 655 ps planned; the 18x18 and 37x16 solver products and the lane scale products take two stages.
+     - first placed timing at the slow corner
+   * - R9
+     - Port register, read address register, RAM edge and capture register make three cycles for the
+       first latency row, not two.
+     - minor
+     - The template queue is read one word ahead, which keeps that row at two cycles.
+     - ``LATENCY.MAX`` read back and held to 24 at the end of every bench run
+   * - R10
+     - 50 ps of RAM input hold at every corner needs three to five buffers on each of about 670 RAM
+       inputs, in pin channels that the strap pitch can miss.
+     - minor
+     - The buffers are in the cell budget, and every RAM has a pin channel of at least 10 um with its own
+       straps.
+     - hold at the fast corner after the clock tree; the power grid check
+   * - B1
+     - Blocks with N = 4 finish their reconstructed templates in cycles 0, 1 and 2; the shared solver
+       and the single shadow set would take all three before ready falls, and a block is predicted with
+       another block's parameters. Reference blocks in consecutive cycles also meet in the denominator
+       path.
+     - serious
+     - The parameter set is reserved at a LIC block's last reconstructed beat and freed at the swap; the
+       next block's last beat waits. Reference blocks enter at least two cycles apart.
+     - ``test=tpl_ahead`` and ``test=random``: N = 4 blocks back to back, bit-exact
+   * - B2
+     - It was not defined whether a block with LIC off has template beats, so the template units and the
+       neighbor could count beats differently and give one block's beats to another.
+     - serious
+     - A block with both LIC enables clear has no template beats and does not use a parameter set; with
+       one enable set, beats carry both lists.
+     - ``test=random``: LIC on both, one and neither list, mixed
+   * - B3
+     - A ready gate driven by the raw, asynchronously asserted reset changes a handshake output inside the
+       running neighbor's setup window.
+     - serious
+     - The reset synchronizer synchronizes assertion as well as release, and the output gates use the
+       synchronized reset, so they are timed as normal clk_core output paths.
+     - ``test=core_reset`` (reset asserted at random times within a cycle); sign-off timing of the
+       ready outputs
+   * - B4
+     - ``hyp_ready`` is a register loaded at the edge that first sees ``hyp_valid``, so the scheduler cannot
+       withhold it in time after a one-cycle gap to avoid a buffer read meeting a write.
+     - serious
+     - A hypothesis queue behind the port register; ``hyp_ready`` follows only its free space, and the
+       scheduler holds beats at issue, where every write slot is known.
+     - ``test=short`` with random one-cycle gaps; the RAM wrapper's assertion

@@ -1,0 +1,59 @@
+module mhp_tpl_queue (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        push,
+  input  logic [39:0] push_data,
+  input  logic        fetch,
+  output logic [39:0] fetch_data,
+  output logic [7:0]  count
+);
+
+  logic        write_enable_q;
+  logic [6:0]  write_address_q;
+  logic [39:0] write_data_q;
+  logic        read_enable_q;
+  logic [6:0]  read_address_q;
+  logic [63:0] read_word;
+
+  // the address registers are the queue pointers and step after each access
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_enable_q <= 1'b0;
+      write_address_q <= '0;
+      write_data_q <= '0;
+      read_enable_q <= 1'b0;
+      read_address_q <= '0;
+      count <= '0;
+    end else begin
+      write_enable_q <= push;
+      if (push) begin
+        write_data_q <= push_data;
+      end
+      if (write_enable_q) begin
+        write_address_q <= write_address_q + 7'd1;
+      end
+      read_enable_q <= fetch;
+      if (read_enable_q) begin
+        read_address_q <= read_address_q + 7'd1;
+      end
+      count <= count + 8'(push) - 8'(fetch);
+    end
+  end
+
+  mhp_tpl_ram u_ram (
+    .clk          (clk),
+    .read_enable  (read_enable_q),
+    .read_address (read_address_q),
+    .read_data    (read_word),
+    .write_enable (write_enable_q),
+    .write_address(write_address_q),
+    .write_data   ({24'd0, write_data_q}),
+    .write_mask   ({64{1'b1}})
+  );
+
+  assign fetch_data = read_word[39:0];
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst) push |-> count < 8'd128);
+  no_underflow : assert property (@(posedge clk) disable iff (rst) fetch |-> count != 8'd0);
+
+endmodule
