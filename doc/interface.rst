@@ -77,7 +77,8 @@ When ready is low
    * - port
      - ready is low when
    * - ``desc_ready``
-     - the descriptor queue holds four descriptors, ``CTRL.ENABLE`` is clear, or the core is in reset
+     - the descriptor queue and the port register hold four descriptors, ``CTRL.ENABLE`` is clear, or the
+       core is in reset
    * - ``reftpl_ready``
      - the template queue of either list is full (a block's reference template waits for space), the
        reference side is starting a block (one cycle between blocks), no LIC descriptor is waiting for a
@@ -123,8 +124,11 @@ Only word transfers (``ahb_hsize`` of 2) are supported; any other size gets an E
 ``ahb_haddr[5:2]`` selects the register and the other address bits are not decoded.
 ``ahb_hburst`` and ``ahb_hprot`` are not used.
 Every transfer is answered with wait states while the request crosses to the core and back.
-The slave answers a transfer with a two-cycle ERROR response when the core is in reset or the size is
-not a word, and the transfer then has no effect.
+The first data-phase cycle is always an OKAY wait state, in which the registered address and size are
+decoded.
+The slave answers a transfer with that wait state and a two-cycle ERROR response when the core is in
+reset or the size is not a word, and the transfer then has no effect.
+If the core's acknowledge and its reset are seen in the same fabric cycle, the answer is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -227,11 +231,13 @@ Register accesses against core activity
    * - ``ERROR`` cleared in the cycle in which a malformed descriptor is accepted
      - the new error is recorded
    * - ``CTRL.CLEAR`` in the cycle in which a block completes
-     - the order is free: ``BLOCKS`` reads 0 or 1 afterwards
+     - the completion is counted after the clear: ``BLOCKS`` reads 1
+   * - ``CTRL.CLEAR`` in the cycle in which a template latency is reported
+     - ``LATENCY.MAX`` takes the new value
    * - any access while the core is in reset
      - ERROR response, no effect
    * - access in the first cycles after the core reset ends
-     - until the end of the core reset has crossed to the fabric side (up to 2 clk_core and 3 clk_fabric
+     - until the end of the core reset has crossed to the fabric side (1 clk_core and up to 3 clk_fabric
        cycles) an access may still get an ERROR response with no effect; later accesses complete
    * - register write around a fabric reset
      - the register holds its old or its new value, never a mix
