@@ -1,0 +1,200 @@
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# design and run
+set design    [env_or DESIGN osmanthus_mhp]
+set platform  [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set build_dir [env_or BUILD_DIR build/$design]
+set netlist   [env_or NETLIST $build_dir/1_synth.v]
+set sdc_func  [env_or SDC_FUNC constraints/func.sdc]
+set threads   [env_or THREADS 4]
+set flow_dir  [file dirname [file normalize [info script]]]
+set repo_dir  [file dirname $flow_dir]
+
+set_thread_count $threads
+
+# libraries, slow corner
+set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach {flavor tag} {L LVT SL SLVT} {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_SS_nldm_*.lib.gz]
+    }
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+}
+set ram_masters {fakeram_256x128 fakeregfile_128x64}
+set ram_lefs [lmap master $ram_masters { string cat $platform/lef/$master.lef }]
+# the RAM views are in ns and pF, so they are read after the cells, which set ps and fF
+set ram_libs [lmap master $ram_masters { string cat $platform/lib/NLDM/$master.lib }]
+set rc_script  $platform/setRC.tcl
+set track_script $platform/openRoad/make_tracks.tcl
+
+# floorplan
+set site            asap7sc7p5t
+set utilization     0.54
+set aspect_ratio    2.0
+set lanes           8
+set ram_lanes       3
+set control_share   0.20
+set macro_halo      1.0
+set pin_channel     10.0
+set ram_orient      MX
+set buffer_ram      fakeram_256x128
+set template_ram    fakeregfile_128x64
+set buffer_ram_hier u_ibuf
+set template_ram_hier u_stats
+set tap_cell        TAPCELL_ASAP7_75t_L
+set tap_distance    25.0
+
+# pins
+set pin_order_file  $repo_dir/pins/$design.pins
+set north_pin_layer M5
+set west_pin_layer  M4
+set pin_length      0.5
+# pins keep this far from the edges of an M5 power strap
+set pin_strap_clearance 0.1
+
+# power grid
+set rail_width      0.018
+set rail_pitch      0.54
+set m5_width        0.12
+set m5_spacing      0.072
+set m5_pitch        5.4
+set m5_offset       0.3
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        5.4
+set m6_offset       0.513
+set m7_width        0.544
+set m7_spacing      0.352
+set m7_pitch        21.6
+set m7_offset       2.0
+set m8_width        1.6
+set m8_spacing      1.0
+set m8_pitch        10.8
+set m8_offset       2.0
+set m9_width        1.6
+set m9_spacing      1.0
+set m9_pitch        10.8
+set m9_offset       2.0
+# cut pitches that keep the grid's via arrays within the kit's spacing rules
+set v6_cut_pitch    0.078
+set v7_cut_pitch    0.078
+set v8_cut_pitch    0.114
+# extraction rules' values for the two top layers, which the technology LEF leaves without resistance
+set m8_resistance   8.4e-3
+set m9_resistance   8.9e-3
+
+# routing layers
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+
+# scan
+set core_chains     16
+set scan_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set sync_master     DFFHQNx1_ASAP7_75t_L
+set sync_stages     {u_stage1 u_stage2}
+
+# slice placement
+set slice_sites_file $build_dir/slice_sites.txt
+# one slot fits the widest scan flop, so that resizing never overlaps a neighbour
+set slice_slot_sites 32
+set slice_tolerance  2.0
+# registers take at most every third row, so that the stage logic can sit between them
+set slice_row_step   3
+
+# placement
+set place_density   0.62
+set placed_utilization_limit 0.75
+set column_utilization_limit 0.80
+set place_seed      1
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set layer_adjustment 0.25
+
+# files shared between stages and the floorplan check
+set geometry_file   $build_dir/floorplan_geometry.txt
+set chain_file      $build_dir/scan_chains.txt
+
+# stage helpers
+proc read_libraries {} {
+    foreach lib [concat $::slow_libs $::ram_libs] {
+        read_liberty $lib
+    }
+}
+
+proc read_constraints {} {
+    # an SDC object that matches nothing is only a warning, so the warnings are made fatal here
+    tee -variable sdc_log [list read_sdc $::sdc_func]
+    set unmatched [regexp -all -line -inline {^.*(STA-0471|not found).*$} $sdc_log]
+    if {[llength $unmatched]} {
+        error "constraints match nothing:\n[join $unmatched \n]"
+    }
+    source $::rc_script
+}
+
+proc check_constraints {} {
+    tee -variable setup_log { check_setup -verbose -unconstrained_endpoints -no_clock }
+    if {[regexp {Warning} $setup_log]} {
+        error "unconstrained or unclocked endpoints"
+    }
+}
+
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins unconnected, first [lrange $open 0 9]"
+    }
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set macros [lmap inst [$block getInsts] {
+        if {![$inst isBlock]} continue
+        set inst
+    }]
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ne "FIRM" && ![$inst isFixed]} {
+            error "macro $name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        if {[$inst getOrient] ne $::ram_orient} {
+            error "macro $name has orientation [$inst getOrient]"
+        }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+                [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                error "macros $name and [$other getName] overlap"
+            }
+        }
+    }
+    return [llength $macros]
+}

@@ -1,0 +1,497 @@
+#!/usr/bin/env python3
+"""Check the placed osmanthus_mhp against its floorplan, pin, macro, scan and slice rules."""
+
+import argparse
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+REPO = Path(__file__).resolve().parent.parent
+DESIGN = os.environ.get("DESIGN", "osmanthus_mhp")
+BUILD = Path(os.environ.get("BUILD_DIR", REPO / "build" / DESIGN))
+PLATFORM = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"))
+LAYER = re.compile(r"^M\d$")
+
+
+def tcl_settings(path):
+    settings = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"^set\s+(\w+)\s+(\{[^}]*\}|[^\s\[$]\S*)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def layer_range(text):
+    low, high = text.split("-")
+    return {f"M{index}" for index in range(int(low[1:]), int(high[1:]) + 1)}
+
+
+def read_lefs(paths):
+    cells = {}
+    for path in paths:
+        master = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = words[1]
+                cells[master] = {"size": (0.0, 0.0), "class": "", "outputs": set()}
+            elif master is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                cells[master]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                cells[master]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                cells[master]["outputs"].add(pin)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == master:
+                master = None
+    return cells
+
+
+def statements(text, section):
+    match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END {section}", text, flags=re.S | re.M)
+    if not match:
+        return []
+    return [part.split() for part in match.group(1).split(";") if part.strip().startswith("-")]
+
+
+class Def:
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        self.die = [int(value) / self.units for value in die.groups()]
+        self.components = {}
+        for words in statements(text, "COMPONENTS"):
+            status = next((word for word in words if word in ("PLACED", "FIXED", "FIRM", "COVER")), None)
+            location = None
+            orient = None
+            if status:
+                at = words.index(status)
+                location = (int(words[at + 2]) / self.units, int(words[at + 3]) / self.units)
+                orient = words[at + 5]
+            self.components[words[1]] = {"master": words[2], "status": status, "at": location, "orient": orient}
+        self.pins = {}
+        for words in statements(text, "PINS"):
+            pin = {"net": None, "layer": None, "rect": None, "at": None, "orient": "N", "use": "SIGNAL"}
+            for index, word in enumerate(words):
+                if word == "NET":
+                    pin["net"] = words[index + 1]
+                elif word == "USE":
+                    pin["use"] = words[index + 1]
+                elif word == "LAYER" and pin["layer"] is None:
+                    pin["layer"] = words[index + 1]
+                    pin["rect"] = [int(words[index + n]) / self.units for n in (3, 4, 7, 8)]
+                elif word in ("FIXED", "PLACED") and pin["at"] is None:
+                    pin["at"] = (int(words[index + 2]) / self.units, int(words[index + 3]) / self.units)
+                    pin["orient"] = words[index + 5]
+            self.pins[words[1]] = pin
+        self.nets = {}
+        self.net_layers = {}
+        for words in statements(text, "NETS"):
+            connections = []
+            index = 2
+            while index < len(words) and words[index] == "(":
+                connections.append((words[index + 1], words[index + 2]))
+                index += 4
+            self.nets[words[1]] = connections
+            self.net_layers[words[1]] = {
+                words[n + 1] for n, word in enumerate(words[:-1])
+                if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD") and LAYER.match(words[n + 1])
+            }
+        self.special = []
+        for words in statements(text, "SPECIALNETS"):
+            segment = None
+            for index, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 2 < len(words) \
+                        and LAYER.match(words[index + 1]):
+                    segment = (words[1], words[index + 1], int(words[index + 2]) / self.units, [])
+                    self.special.append(segment)
+                elif word == "(" and segment is not None:
+                    points = segment[3]
+                    last = points[-1] if points else (0.0, 0.0)
+                    x, y = words[index + 1], words[index + 2]
+                    points.append((last[0] if x == "*" else int(x) / self.units,
+                                   last[1] if y == "*" else int(y) / self.units))
+
+    def pin_box(self, name):
+        pin = self.pins[name]
+        x, y = pin["at"]
+        x0, y0, x1, y1 = pin["rect"]
+        if pin["orient"] == "S":
+            x0, y0, x1, y1 = -x1, -y1, -x0, -y0
+        elif pin["orient"] in ("E", "W"):
+            x0, y0, x1, y1 = (-y1, x0, -y0, x1) if pin["orient"] == "W" else (y0, -x1, y1, -x0)
+        return (x + x0, y + y0, x + x1, y + y1)
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+        self.checks = 0
+
+    def check(self, name, faults, summary):
+        self.checks += 1
+        if faults:
+            self.failures += 1
+            print(f"FAIL {name}: {summary}")
+            for fault in faults[:10]:
+                print(f"     {fault}")
+            if len(faults) > 10:
+                print(f"     and {len(faults) - 10} more")
+        else:
+            print(f"PASS {name}: {summary}")
+
+
+def read_geometry(path):
+    geometry = {"lanes": {}, "macros": {}}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "lane":
+            geometry["lanes"][int(words[1])] = (float(words[2]), float(words[3]))
+        elif words[0] == "macro":
+            geometry["macros"][words[1]] = {
+                "master": words[2], "box": tuple(float(value) for value in words[3:7]), "orient": words[7]}
+        else:
+            geometry[words[0]] = [float(value) for value in words[1:]]
+    return geometry
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", type=Path,
+                        default=Path(os.environ.get("IN_DEF", BUILD / "8_dpl.def")))
+    parser.add_argument("--config", type=Path, default=REPO / "flow" / "config.tcl")
+    parser.add_argument("--geometry", type=Path, default=BUILD / "floorplan_geometry.txt")
+    parser.add_argument("--pins", type=Path, default=REPO / "pins" / f"{DESIGN}.pins")
+    parser.add_argument("--sites", type=Path, default=BUILD / "slice_sites.txt")
+    arguments = parser.parse_args()
+
+    settings = tcl_settings(arguments.config)
+    geometry = read_geometry(arguments.geometry)
+    design = Def(arguments.def_file)
+    lefs = [PLATFORM / "lef" / f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "SL", "R")]
+    lefs += [PLATFORM / "lef" / f"{master}.lef" for master in settings["ram_masters"].split()]
+    cells = read_lefs(lefs)
+    report = Report()
+    print(f"floorplan check of {arguments.def_file}")
+
+    def box(name):
+        component = design.components[name]
+        width, height = cells[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = component["at"]
+        return (x, y, x + width, y + height)
+
+    unplaced = [name for name, component in design.components.items() if component["at"] is None]
+    report.check("placement", unplaced, f"{len(design.components)} instances, {len(unplaced)} unplaced")
+    if unplaced:
+        return 1
+
+    # utilization
+    die_x0, die_y0, die_x1, die_y1 = design.die
+    core_area = (die_x1 - die_x0) * (die_y1 - die_y0)
+    macro_area = 0.0
+    cell_area = 0.0
+    for name, component in design.components.items():
+        width, height = cells[component["master"]]["size"]
+        if cells[component["master"]]["class"].startswith("BLOCK"):
+            macro_area += width * height
+        else:
+            cell_area += width * height
+    target = float(settings["utilization"])
+    planned = (geometry["cell_area"][0] + geometry["macro_area"][0]) / core_area
+    placed = (cell_area + macro_area) / core_area
+    limit = float(settings["placed_utilization_limit"])
+    faults = []
+    if abs(planned - target) > 0.005:
+        faults.append(f"floorplan utilization {planned:.3f} against {target}")
+    if placed > limit:
+        faults.append(f"placed utilization {placed:.3f} above {limit}")
+    report.check("utilization", faults,
+                 f"floorplan {100 * planned:.1f}% of {core_area:.0f} um2, placed {100 * placed:.1f}% (limit {100 * limit:.0f}%)")
+
+    # macros
+    halo = float(settings["macro_halo"])
+    channel = float(settings["pin_channel"])
+    lanes = geometry["lanes"]
+    ram_lanes = int(settings["ram_lanes"])
+    lane_count = int(settings["lanes"])
+    control_x = geometry["control"][0]
+    macros = {name: component for name, component in design.components.items()
+              if cells[component["master"]]["class"].startswith("BLOCK")}
+    faults = []
+    if sorted(macros) != sorted(geometry["macros"]):
+        faults.append(f"macros {sorted(macros)} differ from the floorplan's {sorted(geometry['macros'])}")
+    for name, component in macros.items():
+        placed_box = box(name)
+        if component["orient"] != ("FS" if settings["ram_orient"] == "MX" else settings["ram_orient"]):
+            faults.append(f"{name} has orientation {component['orient']}")
+        if component["status"] not in ("FIXED", "FIRM", "COVER"):
+            faults.append(f"{name} is {component['status']}, not fixed")
+        if placed_box[1] - die_y0 > 0.05:
+            faults.append(f"{name} is {placed_box[1] - die_y0:.3f} um above the south edge")
+        planned_box = geometry["macros"].get(name, {}).get("box")
+        if planned_box and max(abs(a - b) for a, b in zip(placed_box, planned_box)) > 0.001:
+            faults.append(f"{name} moved from the floorplan's {planned_box}")
+        if component["master"] == settings["buffer_ram"]:
+            low = lanes[lane_count - ram_lanes][0]
+            high = lanes[lane_count - 1][1]
+            if placed_box[0] < low or placed_box[2] > high:
+                faults.append(f"{name} is not under lanes {lane_count - ram_lanes} to {lane_count - 1}")
+        elif placed_box[0] < control_x:
+            faults.append(f"{name} is not in the control field")
+    report.check("macros", faults, f"{len(macros)} macros, orientation {settings['ram_orient']}, flush south")
+
+    # keep-outs and pin channels
+    faults = []
+    keepouts = {name: (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)
+                for name, b in ((name, box(name)) for name in macros)}
+    macro_boxes = {name: box(name) for name in macros}
+    for name, component in design.components.items():
+        if name in macros:
+            continue
+        cell_box = box(name)
+        for macro, keepout in keepouts.items():
+            if overlaps(cell_box, keepout):
+                faults.append(f"{name} lies in the keep-out of {macro}")
+    strap_count = []
+    for name, macro_box in macro_boxes.items():
+        channel_box = (macro_box[0] - halo - channel, macro_box[1], macro_box[0] - halo, macro_box[3])
+        if channel_box[0] < die_x0:
+            faults.append(f"{name} has no room for its pin channel")
+        for other, other_box in keepouts.items():
+            if other != name and overlaps(channel_box, other_box):
+                faults.append(f"the pin channel of {name} meets {other}")
+        nets = set()
+        for net, layer, width, points in design.special:
+            if layer == "M5" and len(points) == 2 and points[0][0] == points[1][0] \
+                    and channel_box[0] < points[0][0] < channel_box[2] \
+                    and min(points[0][1], points[1][1]) <= channel_box[1] + 1 \
+                    and max(points[0][1], points[1][1]) >= channel_box[3] - 1:
+                nets.add(net)
+        strap_count.append(len(nets))
+        if nets != {"VDD", "VSS"}:
+            faults.append(f"the pin channel of {name} has straps of {sorted(nets)}")
+    report.check("keep-outs", faults, f"halo {halo} um, pin channels {channel} um with M5 straps of both supplies")
+
+    # pins against the pin-order file
+    order = []
+    for line in arguments.pins.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            order.append(line.split())
+    faults = []
+    listed = {pin for _, _, pin in order}
+    signal_pins = {name for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    if listed != signal_pins:
+        faults.append(f"pins not in both: {sorted(listed ^ signal_pins)[:10]}")
+    previous = {}
+    for edge, group, name in order:
+        if name not in design.pins:
+            continue
+        pin = design.pins[name]
+        x0, y0, x1, y1 = design.pin_box(name)
+        centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+        if edge == "north":
+            if abs(y1 - die_y1) > 0.001 or pin["layer"] != settings["north_pin_layer"]:
+                faults.append(f"{name} is not on the north edge on {settings['north_pin_layer']}")
+            position = centre[0]
+            if "north" in previous and position <= previous["north"]:
+                faults.append(f"{name} is out of order on the north edge")
+            low, high = lanes[int(group[4:])] if group.startswith("lane") else (control_x, die_x1)
+            if not low <= position <= high:
+                faults.append(f"{name} lies outside its {group} span {low:.2f} to {high:.2f}")
+        else:
+            if abs(x0 - die_x0) > 0.001 or pin["layer"] != settings["west_pin_layer"]:
+                faults.append(f"{name} is not on the west edge on {settings['west_pin_layer']}")
+            position = -centre[1]
+            if "west" in previous and position <= previous["west"]:
+                faults.append(f"{name} is out of order on the west edge")
+        previous[edge] = position
+    north = sum(1 for edge, _, _ in order if edge == "north")
+    report.check("pins", faults, f"{north} north and {len(order) - north} west pins in the order of {arguments.pins.name}")
+
+    # scan chains
+    connections = defaultdict(dict)
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            connections[inst][pin] = net
+    pins_on_net = {net: {pin for inst, pin in terms if inst == "PIN"} for net, terms in design.nets.items()}
+    scan_inputs = defaultdict(list)
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            if pin == "SI" and inst in design.components:
+                scan_inputs[net].append(inst)
+
+    def clock_of(inst):
+        net = connections[inst].get("CLK")
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [pin for inst_name, pin in design.nets[net] if inst_name == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [inst_name for inst_name, pin in design.nets[net] if inst_name != "PIN"
+                       and pin in cells[design.components[inst_name]["master"]]["outputs"]]
+            if not drivers:
+                return None
+            terms = connections[drivers[0]]
+            net = terms.get("CLK", terms.get("A"))
+        return None
+
+    # a scan path may pass buffers and inverters that repair inserted
+    def scan_loads(net):
+        loads, ports = [], set()
+        nets = [net]
+        for current in nets:
+            for inst, pin in design.nets.get(current, []):
+                if inst == "PIN":
+                    ports.add(pin)
+                elif pin == "SI":
+                    loads.append(inst)
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", design.components[inst]["master"]):
+                    output = connections[inst].get("Y")
+                    if output and output not in nets and len(nets) < 64:
+                        nets.append(output)
+        return loads, ports
+
+    scan_flops = {name for name, component in design.components.items() if component["master"].startswith("SDF")}
+    core_chains = int(settings["core_chains"])
+    faults = []
+    lengths = []
+    seen = set()
+    for chain in range(core_chains + 1):
+        clock = "clk_core" if chain < core_chains else "clk_fabric"
+        net = design.pins.get(f"scan_in[{chain}]", {}).get("net")
+        members = []
+        while net is not None:
+            loads, ports = scan_loads(net)
+            if f"scan_out[{chain}]" in ports and not loads:
+                break
+            if len(loads) != 1:
+                faults.append(f"chain {chain} breaks at net {net} with {len(loads)} scan inputs")
+                break
+            inst = loads[0]
+            if inst in seen:
+                faults.append(f"chain {chain} meets {inst} twice")
+                break
+            seen.add(inst)
+            members.append(inst)
+            if clock_of(inst) != clock:
+                faults.append(f"chain {chain} holds {inst}, clocked from {clock_of(inst)}")
+            net = connections[inst].get("QN")
+        if net is None:
+            faults.append(f"chain {chain} does not reach scan_out[{chain}]")
+        elif members and design.components[members[-1]]["master"].startswith("DFF"):
+            faults.append(f"chain {chain} ends on the synchronizer flop {members[-1]}")
+        lengths.append(len(members))
+    missing = scan_flops - seen
+    if missing:
+        faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
+    core_lengths = lengths[:core_chains]
+    if core_lengths and max(core_lengths) - min(core_lengths) > max(1, 0.02 * max(core_lengths)):
+        faults.append(f"core chains unbalanced, {min(core_lengths)} to {max(core_lengths)} flops")
+    report.check("scan chains", faults,
+                 f"{core_chains} core chains of {min(core_lengths, default=0)} to {max(core_lengths, default=0)} flops, "
+                 f"fabric chain of {lengths[-1] if lengths else 0}")
+
+    # routing layers
+    faults = []
+    signal_allowed = layer_range(settings["signal_layers"]) | layer_range(settings["clock_layers"]) | {"M1"}
+    supply_allowed = {f"M{index}" for index in range(1, 10)}
+    if max(int(layer[1:]) for layer in signal_allowed) > 7:
+        faults.append(f"signal layers {settings['signal_layers']} reach above M7")
+    for net, layers in design.net_layers.items():
+        if layers - signal_allowed:
+            faults.append(f"net {net} is routed on {sorted(layers - signal_allowed)}")
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layer"] != "M9":
+                faults.append(f"supply pin {name} is on {pin['layer']}")
+        elif pin["layer"] not in signal_allowed:
+            faults.append(f"pin {name} is on {pin['layer']}")
+    supply_layers = {layer for _, layer, _, _ in design.special}
+    if supply_layers - supply_allowed:
+        faults.append(f"supply wires on {sorted(supply_layers - supply_allowed)}")
+    if not {"M8", "M9"} <= supply_layers:
+        faults.append("no M8 and M9 supply mesh")
+    routed = sum(1 for layers in design.net_layers.values() if layers)
+    report.check("routing layers", faults,
+                 f"signal on {'-'.join(sorted(signal_allowed)[::len(signal_allowed) - 1])} ({routed} nets routed), "
+                 f"supply on {' '.join(sorted(supply_layers))}")
+
+    # slice placement
+    faults = []
+    tolerance = float(settings["slice_tolerance"])
+    sites = []
+    for line in arguments.sites.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            name, lane, x, y = line.split()[:4]
+            sites.append((name, int(lane), float(x), float(y)))
+    worst = 0.0
+    for name, lane, x, y in sites:
+        if name not in design.components:
+            faults.append(f"{name} is missing")
+            continue
+        cell_box = box(name)
+        distance = math.hypot(cell_box[0] - x, cell_box[1] - y)
+        worst = max(worst, distance)
+        if distance > tolerance:
+            faults.append(f"{name} of lane {lane} is {distance:.2f} um from its site")
+        low, high = lanes[lane]
+        if cell_box[0] < low or cell_box[2] > high:
+            faults.append(f"{name} leaves the column of lane {lane}")
+    if not sites:
+        faults.append("no scripted sites")
+    report.check("slice placement", faults,
+                 f"{len(sites)} registers in their lane columns, at most {worst:.2f} um from their sites "
+                 f"(limit {tolerance} um)")
+
+    # local utilization of the lane columns
+    faults = []
+    column_limit = float(settings["column_utilization_limit"])
+    summary = []
+    for lane, (low, high) in sorted(lanes.items()):
+        column = (low, die_y0, high, die_y1)
+        free = (high - low) * (die_y1 - die_y0)
+        for keepout in keepouts.values():
+            if overlaps(column, keepout):
+                free -= (min(high, keepout[2]) - max(low, keepout[0])) * (min(die_y1, keepout[3]) - max(die_y0, keepout[1]))
+        used = 0.0
+        for name, component in design.components.items():
+            if name in macros:
+                continue
+            cell_box = box(name)
+            centre = (cell_box[0] + cell_box[2]) / 2
+            if low <= centre < high:
+                used += (cell_box[2] - cell_box[0]) * (cell_box[3] - cell_box[1])
+        share = used / free
+        summary.append(f"{100 * share:.0f}")
+        if share > column_limit:
+            faults.append(f"lane {lane} column at {100 * share:.1f}% of {free:.0f} um2")
+    report.check("lane columns", faults, f"local utilization by lane {' '.join(summary)}% (limit {100 * column_limit:.0f}%)")
+
+    print(f"floorplan check: {report.failures} of {report.checks} checks failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
