@@ -458,3 +458,58 @@ A pulse is high for one cycle.
    * - ``tpl_idle``, ``pred_idle``, ``desc_empty``
      - units, registers
      - nothing open or in flight in that unit
+
+Floorplan
+=========
+
+The core area is the synthesized cell area plus the 6,180 um2 of the six RAMs, divided by the starting
+utilization of 54%, with the long edge north at about 2:1.
+The first synthesis gave 5,737 um2 of cells, so the core is 209.6 x 105.3 um (22,068 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+   * - lane field
+     - the west 80% of the north edge, lane 0 at the west end; each lane's column lies under its own pins
+   * - control field
+     - the east 20%: template queues, statistics, solver, descriptor queue, scheduler
+   * - intermediate buffer
+     - four 256x128 RAMs (16.72 x 84 um) in a row flush with the south edge under lanes 5 to 7, mirrored
+       about the x axis, each with a 10 um pin channel on its west side, where all its pins are
+   * - template RAMs
+     - both 128x64 RAMs (8.36 x 33.6 um) flush with the south edge of the control field
+   * - register port
+     - west edge, beside its pins
+
+The RAM row with its channels and 1 um halos is 115 um wide, wider than three lane columns of equal
+area, so lanes 5 to 7 start at the west edge of the first RAM's channel and lanes 0 to 4 share the field
+west of it.
+Each column is sized to the same free area: lanes 0 to 4 are about 12.6 um wide at full height
+(1,325 um2 each) and lanes 5 to 7 about 34.7 um wide above the RAMs (1,554 um2 each).
+An 84 um RAM leaves a band of 21 um above it, which a lane of about 450 um2 of cells could not fill at a
+sensible density in a narrow column.
+
+The north edge carries 530 pins on M5, spread over the free tracks of each lane column, in the order of
+the interface description.
+The west edge carries 153 pins on M4: the scan pairs, scan enable, test mode, clocks and resets, then
+the AHB-Lite port.
+
+Each lane's datapath registers (its lane and blend slice registers, its bits of the output queue and of
+``pred_data``) are placed by script before global placement, in bit order, one per 1.728 um slot in
+every third row of its column, ordered north to south by pipeline stage, and are held fixed.
+After detailed placement and after routing each must lie within its column and within 2 um of its
+scripted site.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails on the 0.27 um rows, M5 and M6 straps every 5.4 um, M7 straps of 0.544 um
+every 21.6 um to join M6 to M8, and an M8 and M9 mesh of 1.6 um straps every 10.8 um.
+The M9 straps are the block's power pins.
+Each RAM pin channel has M5 straps of both supplies.
+The via arrays between M6 and M7, M7 and M8, and M8 and M9 use cut pitches of 0.078, 0.078 and
+0.114 um, which keep them within the kit's spacing rules.
+The static IR drop limit is 2% of the supply on each rail, with 3.5 mW on each 256x128 RAM and 1.5 mW
+on each 128x64 RAM.

@@ -1,0 +1,186 @@
+DESIGN := osmanthus_mhp
+BUILD_DIR := build/$(DESIGN)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+NETLIST := $(BUILD_DIR)/1_synth.v
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+LOGS := $(BUILD_DIR)/logs
+STAMPS := $(BUILD_DIR)/stamps
+
+include tools/tools.mk
+
+export DESIGN BUILD_DIR FLOW_HOME PLATFORM_DIR THREADS NETLIST SDC_FUNC SDC_SHIFT
+
+.DELETE_ON_ERROR:
+.PHONY: all tool-versions synth floorplan pdn scan slice gpl stitch dpl flow flow-check views bench equivalence equivalence-synth early signoff ci clean FORCE
+
+all: flow
+
+# design description
+design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES := $(call design_list,d["files"])
+BENCH_TOP := $(call design_list,[d["bench"]["top"]])
+BENCH_FILES := $(call design_list,d["bench"]["files"])
+BENCH_PERIOD := $(call design_list,[str(d["clocks"][0]["period_ns"])])
+MODEL_FILES := sim/asap7_cells.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv
+export RTL_FILES
+
+# A stamp holds the hash of a step's inputs and is rewritten only when that hash changes,
+# so a step is redone when the content of its inputs changes and not when their dates do.
+define write_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_logged
+@mkdir -p $(LOGS)
+@echo "$(2)"
+@$(1) > $(CURDIR)/$(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; echo "$(2) failed, see $(LOGS)/$(2).log"; exit 1; }
+endef
+
+# synthesis
+$(STAMPS)/synth.sha256: design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
+	$(call write_stamp,$(SYNTH) $(PLATFORM_DIR) $(THREADS))
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	$(call run_logged,$(SYNTH),1_synth)
+
+synth: $(NETLIST)
+
+# layout stages: number, name, script and input
+STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch detail_place
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) scripts/check_floorplan.py,$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
+
+define layout_stage
+$(STAMPS)/$(2).sha256: flow/$(3).tcl $(4) $$(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk FORCE
+	$$(call write_stamp,$(PNR) $(PLATFORM_DIR))
+
+$(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).sha256
+	$$(call run_logged,IN_DB=$(filter %.odb,$(4)) OUT_DB=$$@ $(PNR) flow/$(3).tcl,$(1)_$(2))
+
+$(2): $(BUILD_DIR)/$(1)_$(2).odb
+endef
+
+$(eval $(call layout_stage,2,floorplan,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,3,pdn,pdn,$(BUILD_DIR)/2_floorplan.odb))
+$(eval $(call layout_stage,4,scan,scan_swap,$(BUILD_DIR)/3_pdn.odb))
+$(eval $(call layout_stage,5,slice,slice_place,$(BUILD_DIR)/4_scan.odb))
+$(eval $(call layout_stage,6,gpl,global_place,$(BUILD_DIR)/5_slice.odb))
+$(eval $(call layout_stage,7,stitch,scan_stitch,$(BUILD_DIR)/6_gpl.odb))
+$(eval $(call layout_stage,8,dpl,detail_place,$(BUILD_DIR)/7_stitch.odb))
+
+# views of the placed design for sign-off, equivalence and pictures
+PLACED := $(BUILD_DIR)/8_dpl
+$(PLACED).def $(PLACED).v &: $(PLACED).odb flow/export_views.tcl
+	$(call run_logged,IN_DB=$< OUT_DEF=$(PLACED).def OUT_NETLIST=$(PLACED).v $(PNR_EXPORT),8_dpl_views)
+
+views: $(PLACED).def $(PLACED).v
+
+# The placed design fails on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an unconnected supply.
+$(PLACED).checked: $(PLACED).odb $(SDC_FUNC) $(SDC_SHIFT) flow/check_layout.tcl
+	$(call run_logged,IN_DB=$< SDC=$(SDC_FUNC) $(PNR_CHECK),8_dpl_check_func)
+	$(call run_logged,IN_DB=$< SDC=$(SDC_SHIFT) $(PNR_CHECK),8_dpl_check_shift)
+	@touch $@
+
+flow-check: $(PLACED).checked
+
+flow: views flow-check
+
+# testbench in the simulator, outside sign-off
+BENCH_DIR := $(BUILD_DIR)/bench
+$(BENCH_DIR)/$(BENCH_TOP): design.json $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
+	@mkdir -p $(BENCH_DIR) $(LOGS)
+	@echo bench_build
+	@verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --top-module $(BENCH_TOP) \
+	    -Mdir $(BENCH_DIR) -o $(BENCH_TOP) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(LOGS)/bench_build.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/bench_build.log; exit 1; }
+
+bench: $(BENCH_DIR)/$(BENCH_TOP)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r words; do \
+	    log=$(BENCH_DIR)/$$(echo "$$words" | sed -e 's/^+//' -e 's/[^A-Za-z0-9=]\{1,\}/_/g').log; \
+	    $(BENCH_DIR)/$(BENCH_TOP) $$words +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS $$words"; else echo "FAIL $$words ($$log)"; failed=1; fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# equivalence with the RTL, scan held in functional mode: the placed netlist, and the synthesized one
+define equivalence
+$(1)/passed: $(2) $(NETLIST) $(RTL_FILES) $(EQ_JOB) scripts/remove_outputs.py
+	@rm -rf $(1) && mkdir -p $(1)/in
+	$$(call run_logged,$(EQ_REF) -o $(1)/in/reference.v $(RTL_FILES),$(3)_reference)
+	@$(EQ_NETLIST) < $(2) > $(1)/in/netlist.v
+	@cp -r $(BUILD_DIR)/1_synth_stages $(1)/in/stages
+	@sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(realpath $(lib))',)|" -e 's|,\]|]|' $(EQ_JOB) > $(1)/job.yaml
+	$$(call run_logged,cd $$$$(realpath $(1)) && $(EQ) --config job.yaml,$(3))
+	@touch $$@
+
+$(3): $(1)/passed
+endef
+
+$(eval $(call equivalence,$(BUILD_DIR)/equivalence,$(PLACED).v,equivalence))
+$(eval $(call equivalence,$(BUILD_DIR)/equivalence_synth,$(NETLIST),equivalence-synth))
+
+# sign-off
+early: $(PLACED).def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+# continuous integration
+CI_STEPS := signoff-function pytest flow equivalence early floorplan
+CI_AFTER_FLOW := equivalence early floorplan
+
+ci-signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-pytest:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+ci-flow: flow
+
+ci-equivalence: equivalence
+
+ci-early: early
+
+ci-floorplan: $(PLACED).def
+	IN_DB=$(PLACED).odb IN_DEF=$(PLACED).def python3 scripts/check_floorplan.py
+
+ci:
+	@passed=0; failed=0; flow_failed=0; \
+	for step in $(CI_STEPS); do \
+	    if [ $$flow_failed = 1 ] && echo " $(CI_AFTER_FLOW) " | grep -q " $$step "; then \
+	        echo "FAIL $$step (not run: the flow failed)"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step; then \
+	        echo "PASS $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$step"; failed=$$((failed + 1)); \
+	        [ $$step = flow ] && flow_failed=1; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+tool-versions:
+	@$(SYNTH_VERSION)
+	@$(PNR_VERSION)
+	@$(EQ_VERSION)
+	@$(SIM_VERSION)

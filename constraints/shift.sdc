@@ -1,0 +1,73 @@
+# scan shift mode at 100 MHz, times in ps and loads in fF
+
+# clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_fabric -period 10000 [get_ports clk_fabric]
+
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -setup 75 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
+
+# test controls
+# test mode bypasses the reset synchronizers and opens every clock gate
+set_case_analysis 1 [get_ports test_mode]
+# every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# port electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the RAM macros have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set fabric [at_mean_arrival clk_fabric]
+
+# core ports, scan chains 0 to 15 among them
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+
+set core_inputs [get_ports [concat hyp_valid hyp_data* reftpl_valid reftpl_data* rectpl_valid rectpl_data* \
+    desc_valid desc_data* pred_ready rst_core_n scan_en test_mode $core_scan_in]]
+set_input_delay {*}$core -max 2500 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+
+set core_outputs [get_ports [concat hyp_ready reftpl_ready rectpl_ready desc_ready pred_valid pred_data* $core_scan_out]]
+set_output_delay {*}$core -max 2500 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# fabric ports, scan chain 16 among them
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready
+    rst_fabric_n scan_in[16]}]
+set_input_delay {*}$fabric -max 2500 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+
+set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[16]}]
+set_output_delay {*}$fabric -max 2500 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# register bridge
+# fabric to core: the request synchronizer and the held address and write data, which are stable while the core captures them
+set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# the two clocks are asynchronous, so the crossing has no hold relation
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# core to fabric: the acknowledge and reset-state synchronizers and the held read data
+set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# the two clocks are asynchronous, so the crossing has no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
