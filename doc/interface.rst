@@ -92,6 +92,10 @@ When ready is low
    * - ``pred_valid``
      - the output queue is empty, or the core is in reset
 
+In the first cycle after a core reset is released, ``desc_ready`` and ``hyp_ready`` are high, because
+their queues are empty, and ``reftpl_ready``, ``rectpl_ready`` and ``pred_valid`` are low, because no
+descriptor is waiting and nothing is queued for output.
+
 Colliding requests
 ------------------
 
@@ -213,6 +217,10 @@ Registers
      - 32 bits, no function
 
 Offsets 0x20 to 0x3C read zero and ignore writes.
+Bits that a register does not list read zero.
+A write to a read-only register gets an OKAY response and has no effect.
+IDLE and BUSY transfers, and transfers while ``ahb_hsel`` is low, get an OKAY response with no wait
+state.
 
 ``ERROR.CODE`` has one bit for each faulty field: bit 0 ``wcode`` or ``hcode`` above 4, bit 1 ``tcode``
 above 6, bit 2 ``widx`` above 4, bit 3 ``extra`` of 3, bit 4 a reserved bit set.

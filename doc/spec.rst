@@ -119,7 +119,8 @@ A block has ``B = (4 << wcode) * (4 << hcode) / 8`` beats in each pass.
 Stream order
 ============
 
-The neighbor sends every block's descriptor before any of the block's template or hypothesis beats.
+The neighbor sends every block's descriptor before any of the block's template or hypothesis beats,
+that is, no beat of a block is transferred on or before the edge that transfers its descriptor.
 After that the three streams (reference templates, reconstructed template, hypotheses) are independent
 of each other: no beat of one stream waits for a beat of another stream of a later block.
 
