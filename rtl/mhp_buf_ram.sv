@@ -37,6 +37,15 @@ module mhp_buf_ram (
     .rd_out (read_data)
   );
 
-  read_write_exclusive: assert property (@(posedge clk) disable iff (rst) !(read_request && write_request));
+  // checks start after the first reset, since the start state is arbitrary
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  read_write_exclusive: assert property (@(posedge clk) disable iff (rst || !checks_armed) !(read_request && write_request));
 
 endmodule

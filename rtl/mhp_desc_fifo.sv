@@ -176,7 +176,7 @@ module mhp_desc_fifo (
   // the descriptor taken at this edge is written one cycle later, so it holds a place already
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
     end else if (desc_valid & ready_q) begin
       ready_q <= ctrl_enable & (count_next < 3'd3);
     end else begin
@@ -186,9 +186,18 @@ module mhp_desc_fifo (
 
   assign desc_empty = (count == 3'd0) & ~port_taken;
 
+  // checks start after the first reset, since the start state is arbitrary
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // queue checks
-  full_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(port_taken && count == 3'd4));
-  sd_pop_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sd_pop && !sd_valid));
-  td_pop_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(td_pop && !td_valid));
+  full_write: assert property (@(posedge clk) disable iff (rst || !checks_armed) !(port_taken && count == 3'd4));
+  sd_pop_empty: assert property (@(posedge clk) disable iff (rst || !checks_armed) !(sd_pop && !sd_valid));
+  td_pop_empty: assert property (@(posedge clk) disable iff (rst || !checks_armed) !(td_pop && !td_valid));
 
 endmodule

@@ -100,7 +100,7 @@ module mhp_lane #(
   logic signed [15:0]  result_next;
   logic                result_clock;
 
-  // hypothesis port register
+  // hypothesis port register, loaded whenever ready is high
   mhp_clock_gate u_port_gate (
     .clk      (clk),
     .enable   (hyp_take),

@@ -78,6 +78,7 @@ module mhp_sched #(
   logic [SLOT_BITS+1:0]   queue_occupancy;
   logic                   ready_when_taken;
   logic                   ready_when_idle;
+  logic                   ready_when_valid;
   logic                   ready_register;
   logic                   slot_write [1:WRITE_SLOT_SPAN];
   logic                   slot_pair  [1:WRITE_SLOT_SPAN];
@@ -258,28 +259,39 @@ module mhp_sched #(
   // have read it, and ready counting the registered issue rather than the
   // issue decision so that it stays a plain register
   assign hyp_ready = ready_register & ~rst;
-  assign hyp_take = hyp_valid & hyp_ready;
   assign queue_write = port_valid;
   assign queue_write_slot = queue_write_pointer;
   assign queue_occupancy = (SLOT_BITS+2)'(port_valid) + (SLOT_BITS+2)'(queue_held) - (SLOT_BITS+2)'(issue_valid);
   assign ready_when_taken = queue_occupancy < (SLOT_BITS+2)'(QUEUE_DEPTH - 1);
   assign ready_when_idle = queue_occupancy < (SLOT_BITS+2)'(QUEUE_DEPTH);
+  assign ready_when_valid = ready_register ? ready_when_taken : ready_when_idle;
+
+  // The lane port registers load whenever ready is high, so that the late
+  // hyp_valid reaches only the valid and ready registers below and no
+  // clock-gate enable.
+  assign hyp_take = ready_register;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port_valid <= 1'b0;
+      ready_register <= 1'b1;
+    end else begin
+      port_valid <= hyp_valid & ready_register;
+      ready_register <= hyp_valid ? ready_when_valid : ready_when_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       queue_held <= '0;
       queue_pending <= '0;
       queue_write_pointer <= '0;
       queue_read_pointer <= '0;
-      ready_register <= 1'b0;
     end else begin
-      port_valid <= hyp_take;
       queue_held <= queue_held + (SLOT_BITS+1)'(port_valid) - (SLOT_BITS+1)'(issue_valid);
       queue_pending <= queue_pending + (SLOT_BITS+1)'(port_valid) - (SLOT_BITS+1)'(issue);
       queue_write_pointer <= queue_write_pointer + SLOT_BITS'(port_valid);
       queue_read_pointer <= queue_read_pointer + SLOT_BITS'(issue);
-      ready_register <= hyp_take ? ready_when_taken : ready_when_idle;
     end
   end
 
