@@ -87,6 +87,11 @@ When ready is low
      - the block's reference template is not complete, the beat is a block's last and the parameter set
        is still reserved by an earlier block, no LIC descriptor is waiting for a reconstructed template,
        or the core is in reset
+   * - ``reftpl_ready``, ``rectpl_ready``, one cycle more
+     - the cycle after a ready cycle without a transfer, when a transfer in that cycle would have made
+       ready low (a block's last beat, the last free queue word, a one-beat block, or a last beat while
+       the parameter set is reserved), because the valid input is registered before the logic that
+       decides ready
    * - ``hyp_ready``
      - the hypothesis queue behind the port register is full, or the core is in reset
    * - ``pred_valid``

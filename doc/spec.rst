@@ -259,11 +259,11 @@ It is at most 24 cycles.
      - cycles
    * - products from the template queue word already read ahead
      - 1
-   * - four-sample sums and accumulation
+   * - four-sample sums, and accumulation with the solver's list 0 operands registered beside it
      - 2
-   * - ``Sx * Sy`` as two 18x9 halves, and the numerator
-     - 2
-   * - scale: two 37x8 halves of the product with the reciprocal, sum with rounding, shift and clip
+   * - ``Sx * Sy`` as two 18x9 halves, their sum, and the numerator
+     - 3
+   * - scale: four 37x4 quarters of the product with the reciprocal, their sum, shift, then rounding and clip
      - 4
    * - offset of list 0: product and sum, then shift and saturation
      - 2
@@ -272,7 +272,7 @@ It is at most 24 cycles.
    * - distribution trunk, lane-group registers and the shadow load
      - 3
    * - total (limit 24)
-     - 15
+     - 16
 
 The denominator, its normalization and its reciprocal are computed after the reference template, before
 the reconstructed template arrives, in one pipeline shared by both lists (list 1 one cycle behind), and

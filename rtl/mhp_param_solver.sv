@@ -18,70 +18,89 @@ module mhp_param_solver (
   output logic                  solver_idle
 );
 
+  // list, LIC enable, scale forced to 1.0 and the divisor's leading one, carried
+  // down the pipeline with each list
+  typedef struct packed {
+    logic       list;
+    logic       lic;
+    logic       keep_scale;
+    logic [5:0] msb;
+  } list_tag_t;
+
   logic                   block_clock;
   logic [2:0]             held_tcode;
-  logic [1:0]             held_lic;
   logic [17:0]            held_sum_y;
   logic [1:0][17:0]       held_sum_x;
   logic [27:0]            held_sum_xy;
-  logic [1:0][5:0]        held_msb;
-  logic [1:0][15:0]       held_recip;
-  logic [1:0]             held_flat;
+  logic [15:0]            held_recip;
+  list_tag_t              held_tag;
 
   logic                   base_clock;
   logic signed [26:0]     offset_base;
 
   logic                   second_list;
-  logic                   m1_input_valid;
-  logic [17:0]            select_sum_x;
-  logic [17:0]            select_sum_y;
-  logic [27:0]            select_sum_xy;
-  logic [2:0]             select_tcode;
+  logic                   op_load;
+  logic                   op_clock;
+  logic                   op_valid;
+  logic [17:0]            op_sum_x;
+  logic [27:0]            op_sum_xy;
+  logic [15:0]            op_recip;
+  list_tag_t              op_tag;
 
   logic                   m1_clock;
   logic                   m1_valid;
-  logic                   m1_list;
   logic [26:0]            m1_product_high;
   logic [26:0]            m1_product_low;
   logic [35:0]            m1_shifted_xy;
+  logic [15:0]            m1_recip;
+  list_tag_t              m1_tag;
 
   logic                   m2_clock;
   logic                   m2_valid;
-  logic                   m2_list;
-  logic signed [36:0]     m2_numerator;
+  logic [35:0]            m2_product;
+  logic [35:0]            m2_shifted_xy;
+  logic [15:0]            m2_recip;
+  list_tag_t              m2_tag;
+
+  logic                   m3_clock;
+  logic                   m3_valid;
+  logic signed [36:0]     m3_numerator;
+  logic [15:0]            m3_recip;
+  list_tag_t              m3_tag;
 
   logic                   s1_clock;
   logic                   s1_valid;
-  logic                   s1_list;
-  logic signed [44:0]     s1_product_high;
-  logic signed [44:0]     s1_product_low;
+  logic signed [40:0]     s1_quarter [4];
+  list_tag_t              s1_tag;
 
   logic                   s2_clock;
   logic                   s2_valid;
-  logic                   s2_list;
   logic signed [53:0]     s2_product;
+  list_tag_t              s2_tag;
 
   logic                   s3_clock;
   logic                   s3_valid;
-  logic                   s3_list;
   logic signed [43:0]     s3_quotient;
+  logic                   s3_half;
+  list_tag_t              s3_tag;
 
   logic                   s4_clock;
   logic                   s4_valid;
-  logic                   s4_list;
   logic signed [7:0]      s4_scale;
   logic signed [7:0]      s4_scale_next;
+  logic [17:0]            s4_sum_x;
+  list_tag_t              s4_tag;
 
   logic                   o1_clock;
   logic                   o1_valid;
-  logic                   o1_list;
   logic signed [7:0]      o1_scale;
   logic signed [26:0]     o1_total;
+  list_tag_t              o1_tag;
 
   logic signed [26:0]     o2_shifted;
   logic signed [15:0]     o2_offset;
 
-  // block held for list 1 and the later stages
+  // block held for list 1 and for the offset
   mhp_clock_gate u_block_gate (
     .clk      (clk),
     .enable   (block_valid),
@@ -92,13 +111,11 @@ module mhp_param_solver (
 
   always_ff @(posedge block_clock) begin
     held_tcode <= block_tcode;
-    held_lic <= block_lic;
     held_sum_y <= block_sum_y;
     held_sum_x <= block_sum_x;
     held_sum_xy <= block_sum_xy[1];
-    held_msb <= block_msb;
-    held_recip <= block_recip;
-    held_flat <= block_flat;
+    held_recip <= block_recip[1];
+    held_tag <= '{list: 1'b1, lic: block_lic[1], keep_scale: block_flat[1] | ~block_lic[1], msb: block_msb[1]};
   end
 
   // offset numerator base (Sy << 5) + 2^n, shared by both lists
@@ -114,7 +131,8 @@ module mhp_param_solver (
     offset_base <= 27'({held_sum_y, 5'd0}) + (27'd4 << held_tcode);
   end
 
-  // list 0 enters from the block inputs, list 1 from the held copy a cycle later
+  // operands of one list, list 0 from the block inputs and list 1 from the held
+  // copy a cycle later, so that the multipliers see registers only
   always_ff @(posedge clk) begin
     if (rst) begin
       second_list <= 1'b0;
@@ -123,28 +141,48 @@ module mhp_param_solver (
     end
   end
 
-  assign m1_input_valid = block_valid | second_list;
-  assign select_sum_x = second_list ? held_sum_x[1] : block_sum_x[0];
-  assign select_sum_y = second_list ? held_sum_y : block_sum_y;
-  assign select_sum_xy = second_list ? held_sum_xy : block_sum_xy[0];
-  assign select_tcode = second_list ? held_tcode : block_tcode;
+  assign op_load = block_valid | second_list;
+
+  mhp_clock_gate u_op_gate (
+    .clk      (clk),
+    .enable   (op_load),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(op_clock)
+  );
+
+  always_ff @(posedge op_clock) begin
+    if (second_list) begin
+      op_sum_x <= held_sum_x[1];
+      op_sum_xy <= held_sum_xy;
+      op_recip <= held_recip;
+      op_tag <= held_tag;
+    end else begin
+      op_sum_x <= block_sum_x[0];
+      op_sum_xy <= block_sum_xy[0];
+      op_recip <= block_recip[0];
+      op_tag <= '{list: 1'b0, lic: block_lic[0], keep_scale: block_flat[0] | ~block_lic[0], msb: block_msb[0]};
+    end
+  end
 
   // Sx * Sy as two 18x9 halves
   mhp_clock_gate u_m1_gate (
     .clk      (clk),
-    .enable   (m1_input_valid),
+    .enable   (op_valid),
     .reset    (rst),
     .test_mode(test_mode),
     .gated_clk(m1_clock)
   );
 
   always_ff @(posedge m1_clock) begin
-    m1_product_high <= 27'(select_sum_x) * 27'(select_sum_y[17:9]);
-    m1_product_low <= 27'(select_sum_x) * 27'(select_sum_y[8:0]);
-    m1_shifted_xy <= 36'(select_sum_xy) << (4'(select_tcode) + 4'd2);
+    m1_product_high <= 27'(op_sum_x) * 27'(held_sum_y[17:9]);
+    m1_product_low <= 27'(op_sum_x) * 27'(held_sum_y[8:0]);
+    m1_shifted_xy <= 36'(op_sum_xy) << (4'(held_tcode) + 4'd2);
+    m1_recip <= op_recip;
+    m1_tag <= op_tag;
   end
 
-  // numerator
+  // Sx * Sy, then the numerator
   mhp_clock_gate u_m2_gate (
     .clk      (clk),
     .enable   (m1_valid),
@@ -154,21 +192,40 @@ module mhp_param_solver (
   );
 
   always_ff @(posedge m2_clock) begin
-    m2_numerator <= 37'(m1_shifted_xy) - (37'(m1_product_high) << 9) - 37'(m1_product_low);
+    m2_product <= (36'(m1_product_high) << 9) + 36'(m1_product_low);
+    m2_shifted_xy <= m1_shifted_xy;
+    m2_recip <= m1_recip;
+    m2_tag <= m1_tag;
   end
 
-  // numerator times reciprocal as two 37x8 halves
-  mhp_clock_gate u_s1_gate (
+  mhp_clock_gate u_m3_gate (
     .clk      (clk),
     .enable   (m2_valid),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(m3_clock)
+  );
+
+  always_ff @(posedge m3_clock) begin
+    m3_numerator <= 37'(m2_shifted_xy) - 37'(m2_product);
+    m3_recip <= m2_recip;
+    m3_tag <= m2_tag;
+  end
+
+  // numerator times reciprocal as four 37x4 quarters, then their sum
+  mhp_clock_gate u_s1_gate (
+    .clk      (clk),
+    .enable   (m3_valid),
     .reset    (rst),
     .test_mode(test_mode),
     .gated_clk(s1_clock)
   );
 
   always_ff @(posedge s1_clock) begin
-    s1_product_high <= m2_numerator * $signed({1'b0, held_recip[m2_list][15:8]});
-    s1_product_low <= m2_numerator * $signed({1'b0, held_recip[m2_list][7:0]});
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      s1_quarter[quarter] <= m3_numerator * $signed({1'b0, m3_recip[4*quarter +: 4]});
+    end
+    s1_tag <= m3_tag;
   end
 
   mhp_clock_gate u_s2_gate (
@@ -180,10 +237,13 @@ module mhp_param_solver (
   );
 
   always_ff @(posedge s2_clock) begin
-    s2_product <= (54'(s1_product_high) <<< 8) + 54'(s1_product_low) + $signed(54'd512 << held_msb[s1_list]);
+    s2_product <= (54'(s1_quarter[3]) <<< 12) + (54'(s1_quarter[2]) <<< 8) + (54'(s1_quarter[1]) <<< 4) + 54'(s1_quarter[0]);
+    s2_tag <= s1_tag;
   end
 
-  // shift by k + 10
+  // shift by k + 10, keeping bit k + 9 for the rounding
+  // (P + 2^(k+9)) >> (k+10) equals (P >> (k+10)) plus bit k + 9 of P, so the
+  // rounding add moves after the shift, onto eight bits
   mhp_clock_gate u_s3_gate (
     .clk      (clk),
     .enable   (s2_valid),
@@ -193,19 +253,21 @@ module mhp_param_solver (
   );
 
   always_ff @(posedge s3_clock) begin
-    s3_quotient <= 44'((s2_product >>> 10) >>> held_msb[s2_list]);
+    s3_quotient <= 44'(s2_product >>> (7'(s2_tag.msb) + 7'd10));
+    s3_half <= s2_product[6'(s2_tag.msb) + 6'd9];
+    s3_tag <= s2_tag;
   end
 
-  // scale clip, flat template and LIC off
+  // rounding and scale clip, flat template and LIC off
   always_comb begin
-    if (s3_quotient > 44'sd127) begin
+    if (s3_quotient > 44'sd126) begin
       s4_scale_next = 8'sd127;
     end else if (s3_quotient < -44'sd128) begin
       s4_scale_next = -8'sd128;
     end else begin
-      s4_scale_next = 8'(s3_quotient);
+      s4_scale_next = 8'(s3_quotient) + 8'(s3_half);
     end
-    if (held_flat[s3_list] | ~held_lic[s3_list]) begin
+    if (s3_tag.keep_scale) begin
       s4_scale_next = 8'sd32;
     end
   end
@@ -220,6 +282,8 @@ module mhp_param_solver (
 
   always_ff @(posedge s4_clock) begin
     s4_scale <= s4_scale_next;
+    s4_sum_x <= held_sum_x[s3_tag.list];
+    s4_tag <= s3_tag;
   end
 
   // offset total (Sy << 5) + 2^n - a * Sx
@@ -233,7 +297,8 @@ module mhp_param_solver (
 
   always_ff @(posedge o1_clock) begin
     o1_scale <= s4_scale;
-    o1_total <= offset_base - s4_scale * $signed({1'b0, held_sum_x[s4_list]});
+    o1_total <= offset_base - s4_scale * $signed({1'b0, s4_sum_x});
+    o1_tag <= s4_tag;
   end
 
   // offset shift by n + 1 and saturation
@@ -246,7 +311,7 @@ module mhp_param_solver (
     end else begin
       o2_offset = 16'(o2_shifted);
     end
-    if (~held_lic[o1_list]) begin
+    if (~o1_tag.lic) begin
       o2_offset = '0;
     end
   end
@@ -258,7 +323,7 @@ module mhp_param_solver (
 
     mhp_clock_gate u_out_gate (
       .clk      (clk),
-      .enable   (o1_valid && o1_list == list),
+      .enable   (o1_valid && o1_tag.list == list),
       .reset    (rst),
       .test_mode(test_mode),
       .gated_clk(out_clock)
@@ -273,40 +338,42 @@ module mhp_param_solver (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      op_valid <= 1'b0;
       m1_valid <= 1'b0;
-      m1_list <= 1'b0;
       m2_valid <= 1'b0;
-      m2_list <= 1'b0;
+      m3_valid <= 1'b0;
       s1_valid <= 1'b0;
-      s1_list <= 1'b0;
       s2_valid <= 1'b0;
-      s2_list <= 1'b0;
       s3_valid <= 1'b0;
-      s3_list <= 1'b0;
       s4_valid <= 1'b0;
-      s4_list <= 1'b0;
       o1_valid <= 1'b0;
-      o1_list <= 1'b0;
       par_valid <= 1'b0;
     end else begin
-      m1_valid <= m1_input_valid;
-      m1_list <= second_list;
+      op_valid <= op_load;
+      m1_valid <= op_valid;
       m2_valid <= m1_valid;
-      m2_list <= m1_list;
-      s1_valid <= m2_valid;
-      s1_list <= m2_list;
+      m3_valid <= m2_valid;
+      s1_valid <= m3_valid;
       s2_valid <= s1_valid;
-      s2_list <= s1_list;
       s3_valid <= s2_valid;
-      s3_list <= s2_list;
       s4_valid <= s3_valid;
-      s4_list <= s3_list;
       o1_valid <= s4_valid;
-      o1_list <= s4_list;
-      par_valid <= o1_valid & o1_list;
+      par_valid <= o1_valid & o1_tag.list;
     end
   end
 
-  assign solver_idle = ~(second_list | m1_valid | m2_valid | s1_valid | s2_valid | s3_valid | s4_valid | o1_valid | par_valid);
+  assign solver_idle = ~(second_list | op_valid | m1_valid | m2_valid | m3_valid | s1_valid | s2_valid | s3_valid | s4_valid | o1_valid | par_valid);
+
+  // checks start after the first reset, since the start state is arbitrary
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // the held block must last until list 1 has its offset
+  one_block : assert property (@(posedge clk) disable iff (rst || !checks_armed) block_valid |-> solver_idle);
 
 endmodule

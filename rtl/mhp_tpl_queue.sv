@@ -42,6 +42,7 @@ module mhp_tpl_queue (
 
   mhp_tpl_ram u_ram (
     .clk          (clk),
+    .rst          (rst),
     .read_enable  (read_enable_q),
     .read_address (read_address_q),
     .read_data    (read_word),
@@ -53,7 +54,16 @@ module mhp_tpl_queue (
 
   assign fetch_data = read_word[39:0];
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst) push |-> count < 8'd128);
-  no_underflow : assert property (@(posedge clk) disable iff (rst) fetch |-> count != 8'd0);
+  // checks start after the first reset, since the start state is arbitrary
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst || !checks_armed) push |-> count < 8'd128);
+  no_underflow : assert property (@(posedge clk) disable iff (rst || !checks_armed) fetch |-> count != 8'd0);
 
 endmodule

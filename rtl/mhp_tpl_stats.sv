@@ -47,24 +47,25 @@ module mhp_tpl_stats (
 
   logic        reftpl_ready_q;
   logic        rectpl_ready_q;
-  logic        ref_transfer;
-  logic        cross_transfer;
+
+  logic        ref_port_clock;
+  logic [79:0] ref_data_q;
+  logic        ref_valid_q;
 
   logic        ref_open;
   logic [2:0]  ref_tcode;
   logic [1:0]  ref_lic;
   logic [1:0]  ref_entry;
   logic [5:0]  ref_beat;
+  logic [5:0]  ref_last_index;
   logic        ref_last_beat;
+  logic        ref_block_end;
+  logic        ref_open_kept;
   logic        ref_open_next;
+  logic [5:0]  ref_beat_next;
+  logic        ref_room;
   logic [1:0]  alloc_pointer;
   logic [2:0]  reserved;
-
-  logic [79:0] ref_data_q;
-  logic        ref_valid_q;
-  logic        ref_first_q;
-  logic        ref_last_q;
-  logic [6:0]  ref_tag_q;
 
   logic [7:0]  queue_count [2];
   logic [39:0] queue_fetch_data [2];
@@ -102,27 +103,41 @@ module mhp_tpl_stats (
   logic        d1_valid;
   logic        d1_list;
   logic [1:0]  d1_entry;
-  logic [26:0] d1_square_high;
-  logic [26:0] d1_square_low;
+  logic [17:0] d1_sum_x;
   logic [35:0] d1_shifted_xx;
 
   logic        d2_clock;
   logic        d2_valid;
   logic        d2_list;
   logic [1:0]  d2_entry;
-  logic [36:0] d2_denominator;
-
-  logic [36:0] d2_leading;
-  logic [5:0]  d2_msb;
-  logic [5:0]  d2_index;
+  logic [26:0] d2_square_high;
+  logic [26:0] d2_square_low;
+  logic [35:0] d2_shifted_xx;
 
   logic        d3_clock;
   logic        d3_valid;
   logic        d3_list;
   logic [1:0]  d3_entry;
-  logic [5:0]  d3_msb;
-  logic [5:0]  d3_index;
-  logic        d3_flat;
+  logic [35:0] d3_square;
+  logic [35:0] d3_shifted_xx;
+
+  logic        d4_clock;
+  logic        d4_valid;
+  logic        d4_list;
+  logic [1:0]  d4_entry;
+  logic [36:0] d4_denominator;
+
+  logic [36:0] d4_leading;
+  logic [5:0]  d4_msb;
+  logic [5:0]  d4_index;
+
+  logic        d5_clock;
+  logic        d5_valid;
+  logic        d5_list;
+  logic [1:0]  d5_entry;
+  logic [5:0]  d5_msb;
+  logic [5:0]  d5_index;
+  logic        d5_flat;
 
   logic [17:0] rq_sum_x [4][2];
   logic [2:0]  rq_tcode [4];
@@ -134,35 +149,38 @@ module mhp_tpl_stats (
   logic [2:0]  rq_read_pointer;
   logic        rq_commit;
 
+  logic        rec_port_clock;
+  logic [39:0] rec_data_q;
+  logic        rec_valid_q;
+
   logic [5:0]  cross_beat;
-  logic        cross_last;
+  logic        cross_last_q;
   logic        cross_block_end;
   logic [2:0]  rq_read_pointer_next;
   logic [2:0]  rq_commit_pointer_next;
+  logic [2:0]  committed_next;
+  logic [1:0]  head_entry_next;
+  logic [1:0]  following_entry_next;
+  logic [5:0]  head_last_index;
   logic [5:0]  cross_beat_next;
   logic        cross_last_next;
-  logic        head_valid_next;
+  logic        cross_second_last_next;
+  logic        following_single;
   logic        slot_open;
-
-  logic [39:0] rec_data_q;
-  logic        rec_valid_q;
-  logic        rec_first_q;
-  logic        rec_last_q;
+  logic        ready_if_idle;
+  logic        ready_if_beat;
+  logic [1:0]  solver_entry;
 
   logic        fetch_issued_q;
   logic        fetch_arrived_q;
-  logic [79:0] head_word;
-  logic [79:0] next_word;
-  logic        head_full;
-  logic        next_full;
-  logic        head_load;
-  logic        next_load;
-  logic        head_clock;
-  logic        next_clock;
-  logic [1:0]  buffer_count_next;
   logic [79:0] arrived_word;
+  logic [79:0] buffer_word [3];
+  logic [2:0]  buffer_full;
+  logic [1:0]  buffer_count;
+  logic [1:0]  buffer_count_next;
+  logic [1:0]  arrival_slot;
   logic [2:0]  words_ahead;
-  logic [2:0]  words_due;
+  logic [79:0] head_word;
 
   logic        cross_product_clock;
   logic [19:0] cross_product [2][4];
@@ -180,30 +198,61 @@ module mhp_tpl_stats (
 
   logic        cross_accumulator_clock;
   logic [27:0] sum_xy [2];
+  logic [27:0] sum_xy_next [2];
   logic [17:0] sum_y;
+  logic [17:0] sum_y_next;
+  logic        c2_done;
   logic        c3_done;
-  logic [1:0]  solver_entry;
 
   // reference template port
-  assign ref_transfer = reftpl_valid & reftpl_ready_q;
+  // the valid bit sees one gate and the data none, and the beat is counted a cycle
+  // later from ref_valid_q, so that the late valid input stays off the counters
   assign reftpl_ready = reftpl_ready_q & ~rst;
 
-  assign ref_last_beat = ref_beat == 6'((7'd1 << ref_tcode) - 7'd1);
-  assign td_pop = ~ref_open & td_valid & (reserved != 3'd4);
-  assign ref_open_next = td_pop | (ref_open & ~(ref_transfer & ref_last_beat));
+  mhp_clock_gate u_ref_port_gate (
+    .clk      (clk),
+    .enable   (reftpl_ready_q),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(ref_port_clock)
+  );
 
-  // count the beat in the port register and one arriving now, and leave out this
-  // cycle's fetch to keep the late valid input shallow
+  always_ff @(posedge ref_port_clock) begin
+    ref_data_q <= reftpl_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ref_valid_q <= 1'b0;
+    end else begin
+      ref_valid_q <= reftpl_valid & reftpl_ready_q;
+    end
+  end
+
+  // reference block sequencing
+  assign ref_last_index = 6'((7'd1 << ref_tcode) - 7'd1);
+  assign ref_last_beat = ref_beat == ref_last_index;
+  assign ref_block_end = ref_valid_q & ref_last_beat;
+  assign ref_open_kept = ref_open & ~ref_block_end;
+  assign td_pop = ~ref_open_kept & td_valid & (reserved != 3'd4);
+  assign ref_open_next = td_pop | ref_open_kept;
+  assign ref_beat_next = td_pop ? 6'd0 : ref_beat + 6'(ref_valid_q);
+
+  // a beat may be transferring while ready is decided, so the block's last beat
+  // takes ready down for the cycle after it
+  assign ref_room = ~reftpl_ready_q | (ref_beat_next != ref_last_index);
+
+  // count the beat in the port register and one that may transfer now, and leave
+  // out this cycle's fetch
   always_comb begin
     queue_space = 1'b1;
     for (int list = 0; list < 2; list++) begin
-      if (9'(queue_count[list]) + 9'(ref_valid_q) + 9'(ref_transfer) > 9'd127) begin
+      if (9'(queue_count[list]) + 9'(ref_valid_q) + 9'(reftpl_ready_q) > 9'd127) begin
         queue_space = 1'b0;
       end
     end
   end
 
-  // reference block sequencing
   always_ff @(posedge clk) begin
     if (rst) begin
       ref_open <= 1'b0;
@@ -216,37 +265,15 @@ module mhp_tpl_stats (
       reftpl_ready_q <= 1'b0;
     end else begin
       ref_open <= ref_open_next;
-      reftpl_ready_q <= ref_open_next & queue_space;
+      ref_beat <= ref_beat_next;
+      reftpl_ready_q <= ref_open_next & queue_space & ref_room;
       if (td_pop) begin
         ref_tcode <= td_tcode;
         ref_lic <= td_lic;
         ref_entry <= alloc_pointer;
         alloc_pointer <= alloc_pointer + 2'd1;
-        ref_beat <= '0;
-      end else if (ref_transfer) begin
-        ref_beat <= ref_beat + 6'd1;
       end
       reserved <= reserved + 3'(td_pop) - 3'(c3_done);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ref_transfer) begin
-      ref_data_q <= reftpl_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ref_valid_q <= 1'b0;
-      ref_first_q <= 1'b0;
-      ref_last_q <= 1'b0;
-      ref_tag_q <= '0;
-    end else begin
-      ref_valid_q <= ref_transfer;
-      ref_first_q <= ref_beat == 6'd0;
-      ref_last_q <= ref_last_beat;
-      ref_tag_q <= {ref_lic, ref_tcode, ref_entry};
     end
   end
 
@@ -297,6 +324,7 @@ module mhp_tpl_stats (
   end
 
   // reference accumulators
+  // the first beat selects after the add, which keeps its wide fan-out off the loop
   mhp_clock_gate u_ref_accumulator_gate (
     .clk      (clk),
     .enable   (r2_valid),
@@ -307,8 +335,8 @@ module mhp_tpl_stats (
 
   always_ff @(posedge ref_accumulator_clock) begin
     for (int list = 0; list < 2; list++) begin
-      sum_x[list] <= (r2_first ? 18'd0 : sum_x[list]) + 18'(ref_sample_sum_delayed[list]);
-      sum_xx[list] <= (r2_first ? 28'd0 : sum_xx[list]) + 28'(ref_square_sum[list]);
+      sum_x[list] <= r2_first ? 18'(ref_sample_sum_delayed[list]) : sum_x[list] + 18'(ref_sample_sum_delayed[list]);
+      sum_xx[list] <= r2_first ? 28'(ref_square_sum[list]) : sum_xx[list] + 28'(ref_square_sum[list]);
     end
   end
 
@@ -326,9 +354,9 @@ module mhp_tpl_stats (
       r3_tag <= '0;
     end else begin
       r1_valid <= ref_valid_q;
-      r1_first <= ref_first_q;
-      r1_last <= ref_last_q;
-      r1_tag <= ref_tag_q;
+      r1_first <= ref_beat == 6'd0;
+      r1_last <= ref_last_beat;
+      r1_tag <= {ref_lic, ref_tcode, ref_entry};
       r2_valid <= r1_valid;
       r2_first <= r1_first;
       r2_last <= r1_last;
@@ -366,11 +394,11 @@ module mhp_tpl_stats (
   );
 
   always_ff @(posedge d1_clock) begin
-    d1_square_high <= 27'(sum_x[d1_input_list]) * 27'(sum_x[d1_input_list][17:9]);
-    d1_square_low <= 27'(sum_x[d1_input_list]) * 27'(sum_x[d1_input_list][8:0]);
+    d1_sum_x <= sum_x[d1_input_list];
     d1_shifted_xx <= 36'(sum_xx[d1_input_list]) << (4'(r3_tcode) + 4'd2);
   end
 
+  // Sx * Sx as two 18x9 halves
   mhp_clock_gate u_d2_gate (
     .clk      (clk),
     .enable   (d1_valid),
@@ -380,25 +408,9 @@ module mhp_tpl_stats (
   );
 
   always_ff @(posedge d2_clock) begin
-    d2_denominator <= 37'(d1_shifted_xx) - (37'(d1_square_high) << 9) - 37'(d1_square_low);
-  end
-
-  // leading one, its position and the six bits below it
-  always_comb begin
-    d2_leading = '0;
-    d2_msb = '0;
-    d2_index = '0;
-    for (int position = 0; position < 37; position++) begin
-      d2_leading[position] = d2_denominator[position] & ~|(d2_denominator >> (position + 1));
-    end
-    for (int position = 0; position < 37; position++) begin
-      d2_msb = d2_msb | ({6{d2_leading[position]}} & 6'(position));
-      for (int bit_index = 0; bit_index < 6; bit_index++) begin
-        if (position - 6 + bit_index >= 0) begin
-          d2_index[bit_index] = d2_index[bit_index] | (d2_leading[position] & d2_denominator[position - 6 + bit_index]);
-        end
-      end
-    end
+    d2_square_high <= 27'(d1_sum_x) * 27'(d1_sum_x[17:9]);
+    d2_square_low <= 27'(d1_sum_x) * 27'(d1_sum_x[8:0]);
+    d2_shifted_xx <= d1_shifted_xx;
   end
 
   mhp_clock_gate u_d3_gate (
@@ -410,9 +422,52 @@ module mhp_tpl_stats (
   );
 
   always_ff @(posedge d3_clock) begin
-    d3_msb <= d2_msb;
-    d3_index <= d2_index;
-    d3_flat <= d2_denominator == 37'd0;
+    d3_square <= (36'(d2_square_high) << 9) + 36'(d2_square_low);
+    d3_shifted_xx <= d2_shifted_xx;
+  end
+
+  mhp_clock_gate u_d4_gate (
+    .clk      (clk),
+    .enable   (d3_valid),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(d4_clock)
+  );
+
+  always_ff @(posedge d4_clock) begin
+    d4_denominator <= 37'(d3_shifted_xx) - 37'(d3_square);
+  end
+
+  // leading one, its position and the six bits below it
+  always_comb begin
+    d4_leading = '0;
+    d4_msb = '0;
+    d4_index = '0;
+    for (int position = 0; position < 37; position++) begin
+      d4_leading[position] = d4_denominator[position] & ~|(d4_denominator >> (position + 1));
+    end
+    for (int position = 0; position < 37; position++) begin
+      d4_msb = d4_msb | ({6{d4_leading[position]}} & 6'(position));
+      for (int bit_index = 0; bit_index < 6; bit_index++) begin
+        if (position - 6 + bit_index >= 0) begin
+          d4_index[bit_index] = d4_index[bit_index] | (d4_leading[position] & d4_denominator[position - 6 + bit_index]);
+        end
+      end
+    end
+  end
+
+  mhp_clock_gate u_d5_gate (
+    .clk      (clk),
+    .enable   (d4_valid),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(d5_clock)
+  );
+
+  always_ff @(posedge d5_clock) begin
+    d5_msb <= d4_msb;
+    d5_index <= d4_index;
+    d5_flat <= d4_denominator == 37'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -426,6 +481,12 @@ module mhp_tpl_stats (
       d3_valid <= 1'b0;
       d3_list <= 1'b0;
       d3_entry <= '0;
+      d4_valid <= 1'b0;
+      d4_list <= 1'b0;
+      d4_entry <= '0;
+      d5_valid <= 1'b0;
+      d5_list <= 1'b0;
+      d5_entry <= '0;
     end else begin
       d1_valid <= d1_input_valid;
       d1_list <= d1_input_list;
@@ -436,6 +497,12 @@ module mhp_tpl_stats (
       d3_valid <= d2_valid;
       d3_list <= d2_list;
       d3_entry <= d2_entry;
+      d4_valid <= d3_valid;
+      d4_list <= d3_list;
+      d4_entry <= d3_entry;
+      d5_valid <= d4_valid;
+      d5_list <= d4_list;
+      d5_entry <= d4_entry;
     end
   end
 
@@ -474,16 +541,16 @@ module mhp_tpl_stats (
 
       mhp_clock_gate u_fit_gate (
         .clk      (clk),
-        .enable   (d3_valid && d3_entry == entry && d3_list == list),
+        .enable   (d5_valid && d5_entry == entry && d5_list == list),
         .reset    (rst),
         .test_mode(test_mode),
         .gated_clk(fit_clock)
       );
 
       always_ff @(posedge fit_clock) begin
-        fit_msb <= d3_msb;
-        fit_recip <= RECIP[d3_index];
-        fit_flat <= d3_flat;
+        fit_msb <= d5_msb;
+        fit_recip <= RECIP[d5_index];
+        fit_flat <= d5_flat;
       end
 
       assign rq_msb[entry][list] = fit_msb;
@@ -492,110 +559,128 @@ module mhp_tpl_stats (
     end
   end
 
-  assign rq_commit = d3_valid & d3_list;
+  assign rq_commit = d5_valid & d5_list;
 
-  // reconstructed template port and block tracking
-  assign cross_transfer = rectpl_valid & rectpl_ready_q;
+  // reconstructed template port
   assign rectpl_ready = rectpl_ready_q & ~rst;
 
-  assign cross_last = cross_beat == 6'((7'd1 << rq_tcode[rq_read_pointer[1:0]]) - 7'd1);
-  assign cross_block_end = cross_transfer & cross_last;
+  mhp_clock_gate u_rec_port_gate (
+    .clk      (clk),
+    .enable   (rectpl_ready_q),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(rec_port_clock)
+  );
+
+  always_ff @(posedge rec_port_clock) begin
+    rec_data_q <= rectpl_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_valid_q <= 1'b0;
+    end else begin
+      rec_valid_q <= rectpl_valid & rectpl_ready_q;
+    end
+  end
+
+  // reconstructed block tracking, from the beat in the port register
+  assign cross_block_end = rec_valid_q & cross_last_q;
+  assign par_slot_take = cross_block_end;
   assign rq_read_pointer_next = rq_read_pointer + 3'(cross_block_end);
   assign rq_commit_pointer_next = rq_commit_pointer + 3'(rq_commit);
-  assign head_valid_next = rq_commit_pointer_next != rq_read_pointer_next;
-  assign cross_beat_next = cross_block_end ? 6'd0 : cross_beat + 6'(cross_transfer);
-  assign cross_last_next = cross_beat_next == 6'((7'd1 << rq_tcode[rq_read_pointer_next[1:0]]) - 7'd1);
+  assign committed_next = rq_commit_pointer_next - rq_read_pointer_next;
+  assign head_entry_next = rq_read_pointer_next[1:0];
+  assign following_entry_next = head_entry_next + 2'd1;
+  assign head_last_index = 6'((7'd1 << rq_tcode[head_entry_next]) - 7'd1);
+  assign cross_beat_next = cross_block_end ? 6'd0 : cross_beat + 6'(rec_valid_q);
+  assign cross_last_next = cross_beat_next == head_last_index;
+  assign cross_second_last_next = cross_beat_next + 6'd1 == head_last_index;
+  assign following_single = rq_tcode[following_entry_next] == 3'd0;
 
-  // hold a block's last beat while a parameter set is reserved, also in the two
-  // cycles after a last beat before par_slot_free falls
-  assign slot_open = par_slot_free & ~par_slot_take & ~cross_block_end;
+  // a last beat waits while a parameter set is reserved, also in the cycle of the
+  // take, before par_slot_free falls
+  assign slot_open = par_slot_free & ~par_slot_take;
 
-  // queue words held, arriving and requested against the beats that consume them
-  assign words_ahead = 3'(head_full) + 3'(next_full) + 3'(fetch_arrived_q) + 3'(fetch_issued_q);
-  assign words_due = 3'(rec_valid_q) + 3'(cross_transfer);
-  assign fetch = (queue_count[0] != 8'd0) & (queue_count[1] != 8'd0) & (words_ahead <= words_due + 3'd1);
+  // ready must hold whether or not a beat transfers in this cycle, and that beat
+  // can be a block's last, so the next beat is checked in both cases
+  assign ready_if_idle = (committed_next != 3'd0) & (words_ahead >= 3'(rec_valid_q) + 3'd1) & (~cross_last_next | slot_open);
+  assign ready_if_beat = (words_ahead >= 3'(rec_valid_q) + 3'd2) & (cross_last_next ? (committed_next >= 3'd2) & ~following_single : ~cross_second_last_next | slot_open);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rq_commit_pointer <= '0;
       rq_read_pointer <= '0;
       cross_beat <= '0;
+      cross_last_q <= 1'b0;
       rectpl_ready_q <= 1'b0;
-      par_slot_take <= 1'b0;
       solver_entry <= '0;
     end else begin
       rq_commit_pointer <= rq_commit_pointer_next;
       rq_read_pointer <= rq_read_pointer_next;
       cross_beat <= cross_beat_next;
-      rectpl_ready_q <= head_valid_next & (words_ahead >= words_due + 3'd1) & (~cross_last_next | slot_open);
-      par_slot_take <= cross_block_end;
+      cross_last_q <= cross_last_next;
+      rectpl_ready_q <= ready_if_idle & (~rectpl_ready_q | ready_if_beat);
       if (cross_block_end) begin
         solver_entry <= rq_read_pointer[1:0];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cross_transfer) begin
-      rec_data_q <= rectpl_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rec_valid_q <= 1'b0;
-      rec_first_q <= 1'b0;
-      rec_last_q <= 1'b0;
-    end else begin
-      rec_valid_q <= cross_transfer;
-      rec_first_q <= cross_beat == 6'd0;
-      rec_last_q <= cross_last;
-    end
-  end
-
-  // queue words fetched one beat ahead into a two-word buffer
+  // queue words read ahead into a three-word buffer
+  // a beat that may be transferring counts as due, so a read can run a word ahead
+  // of the beats that come, and the third word takes it
+  assign buffer_count = 2'(buffer_full[0]) + 2'(buffer_full[1]) + 2'(buffer_full[2]);
+  assign words_ahead = 3'(buffer_count) + 3'(fetch_arrived_q) + 3'(fetch_issued_q);
+  assign fetch = (queue_count[0] != 8'd0) & (queue_count[1] != 8'd0) & (words_ahead <= 3'(rec_valid_q) + 3'd2);
+  assign arrival_slot = buffer_count - 2'(rec_valid_q);
+  assign buffer_count_next = buffer_count + 2'(fetch_arrived_q) - 2'(rec_valid_q);
   assign arrived_word = {queue_fetch_data[1], queue_fetch_data[0]};
-  assign head_load = (rec_valid_q & next_full) | (fetch_arrived_q & (~head_full | (rec_valid_q & ~next_full)));
-  assign next_load = fetch_arrived_q & head_full & (next_full ? rec_valid_q : ~rec_valid_q);
-  assign buffer_count_next = 2'(head_full) + 2'(next_full) + 2'(fetch_arrived_q) - 2'(rec_valid_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_issued_q <= 1'b0;
       fetch_arrived_q <= 1'b0;
-      head_full <= 1'b0;
-      next_full <= 1'b0;
+      buffer_full <= '0;
     end else begin
       fetch_issued_q <= fetch;
       fetch_arrived_q <= fetch_issued_q;
-      head_full <= buffer_count_next != 2'd0;
-      next_full <= buffer_count_next == 2'd2;
+      for (int slot = 0; slot < 3; slot++) begin
+        buffer_full[slot] <= buffer_count_next > 2'(slot);
+      end
     end
   end
 
-  mhp_clock_gate u_head_gate (
-    .clk      (clk),
-    .enable   (head_load),
-    .reset    (rst),
-    .test_mode(test_mode),
-    .gated_clk(head_clock)
-  );
+  for (genvar slot = 0; slot < 3; slot++) begin : g_buffer
+    logic        slot_clock;
+    logic        shift_in;
+    logic [79:0] word_in;
+    logic [79:0] slot_word;
 
-  mhp_clock_gate u_next_gate (
-    .clk      (clk),
-    .enable   (next_load),
-    .reset    (rst),
-    .test_mode(test_mode),
-    .gated_clk(next_clock)
-  );
+    if (slot == 2) begin : g_top
+      assign shift_in = 1'b0;
+      assign word_in = arrived_word;
+    end else begin : g_below
+      assign shift_in = rec_valid_q & buffer_full[slot+1];
+      assign word_in = shift_in ? buffer_word[slot+1] : arrived_word;
+    end
 
-  always_ff @(posedge head_clock) begin
-    head_word <= (rec_valid_q & next_full) ? next_word : arrived_word;
+    mhp_clock_gate u_slot_gate (
+      .clk      (clk),
+      .enable   (shift_in | (fetch_arrived_q && arrival_slot == slot)),
+      .reset    (rst),
+      .test_mode(test_mode),
+      .gated_clk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_word <= word_in;
+    end
+
+    assign buffer_word[slot] = slot_word;
   end
 
-  always_ff @(posedge next_clock) begin
-    next_word <= arrived_word;
-  end
+  assign head_word = buffer_word[0];
 
   // cross products and sample sums
   mhp_clock_gate u_cross_product_gate (
@@ -639,12 +724,19 @@ module mhp_tpl_stats (
     .gated_clk(cross_accumulator_clock)
   );
 
-  always_ff @(posedge cross_accumulator_clock) begin
+  always_comb begin
     for (int list = 0; list < 2; list++) begin
-      sum_xy[list] <= (c2_first ? 28'd0 : sum_xy[list]) + 28'(cross_product_sum[list]);
+      sum_xy_next[list] = c2_first ? 28'(cross_product_sum[list]) : sum_xy[list] + 28'(cross_product_sum[list]);
     end
-    sum_y <= (c2_first ? 18'd0 : sum_y) + 18'(cross_sample_sum_delayed);
+    sum_y_next = c2_first ? 18'(cross_sample_sum_delayed) : sum_y + 18'(cross_sample_sum_delayed);
   end
+
+  always_ff @(posedge cross_accumulator_clock) begin
+    sum_xy <= sum_xy_next;
+    sum_y <= sum_y_next;
+  end
+
+  assign c2_done = c2_valid & c2_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -657,24 +749,25 @@ module mhp_tpl_stats (
       c3_done <= 1'b0;
     end else begin
       c1_valid <= rec_valid_q;
-      c1_first <= rec_first_q;
-      c1_last <= rec_last_q;
+      c1_first <= cross_beat == 6'd0;
+      c1_last <= cross_last_q;
       c2_valid <= c1_valid;
       c2_first <= c1_first;
       c2_last <= c1_last;
-      c3_done <= c2_valid & c2_last;
+      c3_done <= c2_done;
     end
   end
 
-  // block handed to the solver, which takes it in the cycle of block_valid
-  assign block_valid = c3_done;
+  // block handed to the solver in the cycle of its last accumulation, with the
+  // accumulators' inputs, so that the solver registers its operands beside them
+  assign block_valid = c2_done;
   assign block_tcode = rq_tcode[solver_entry];
   assign block_lic = rq_lic[solver_entry];
-  assign block_sum_y = sum_y;
+  assign block_sum_y = sum_y_next;
 
   for (genvar list = 0; list < 2; list++) begin : g_block
     assign block_sum_x[list] = rq_sum_x[solver_entry][list];
-    assign block_sum_xy[list] = sum_xy[list];
+    assign block_sum_xy[list] = sum_xy_next[list];
     assign block_msb[list] = rq_msb[solver_entry][list];
     assign block_recip[list] = rq_recip[solver_entry][list];
     assign block_flat[list] = rq_flat[solver_entry][list];
@@ -688,15 +781,30 @@ module mhp_tpl_stats (
     end
   end
 
+  // checks start after the first reset, since the start state is arbitrary
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // accumulator loops
-  sum_x_step : assert property (@(posedge clk) disable iff (rst) (r2_valid && !r2_first) |=> sum_x[0] == 18'($past(sum_x[0]) + $past(18'(ref_sample_sum_delayed[0]))) && sum_x[1] == 18'($past(sum_x[1]) + $past(18'(ref_sample_sum_delayed[1]))));
-  sum_xx_step : assert property (@(posedge clk) disable iff (rst) (r2_valid && !r2_first) |=> sum_xx[0] == 28'($past(sum_xx[0]) + $past(28'(ref_square_sum[0]))) && sum_xx[1] == 28'($past(sum_xx[1]) + $past(28'(ref_square_sum[1]))));
-  sum_xy_step : assert property (@(posedge clk) disable iff (rst) (c2_valid && !c2_first) |=> sum_xy[0] == 28'($past(sum_xy[0]) + $past(28'(cross_product_sum[0]))) && sum_xy[1] == 28'($past(sum_xy[1]) + $past(28'(cross_product_sum[1]))));
-  sum_y_step : assert property (@(posedge clk) disable iff (rst) (c2_valid && !c2_first) |=> sum_y == 18'($past(sum_y) + $past(18'(cross_sample_sum_delayed))));
+  sum_x_step : assert property (@(posedge clk) disable iff (rst || !checks_armed) (r2_valid && !r2_first) |=> sum_x[0] == 18'($past(sum_x[0]) + $past(18'(ref_sample_sum_delayed[0]))) && sum_x[1] == 18'($past(sum_x[1]) + $past(18'(ref_sample_sum_delayed[1]))));
+  sum_xx_step : assert property (@(posedge clk) disable iff (rst || !checks_armed) (r2_valid && !r2_first) |=> sum_xx[0] == 28'($past(sum_xx[0]) + $past(28'(ref_square_sum[0]))) && sum_xx[1] == 28'($past(sum_xx[1]) + $past(28'(ref_square_sum[1]))));
+  sum_xy_step : assert property (@(posedge clk) disable iff (rst || !checks_armed) (c2_valid && !c2_first) |=> sum_xy[0] == 28'($past(sum_xy[0]) + $past(28'(cross_product_sum[0]))) && sum_xy[1] == 28'($past(sum_xy[1]) + $past(28'(cross_product_sum[1]))));
+  sum_y_step : assert property (@(posedge clk) disable iff (rst || !checks_armed) (c2_valid && !c2_first) |=> sum_y == 18'($past(sum_y) + $past(18'(cross_sample_sum_delayed))));
+
+  // port and block checks
+  block_start_quiet : assert property (@(posedge clk) disable iff (rst || !checks_armed) td_pop |-> !reftpl_ready_q);
+  ref_beat_in_block : assert property (@(posedge clk) disable iff (rst || !checks_armed) ref_valid_q |-> ref_open);
+  rec_beat_committed : assert property (@(posedge clk) disable iff (rst || !checks_armed) rec_valid_q |-> rq_commit_pointer != rq_read_pointer);
+  slot_free_at_end : assert property (@(posedge clk) disable iff (rst || !checks_armed) cross_block_end |-> par_slot_free);
 
   // buffer and reservation checks
-  word_for_beat : assert property (@(posedge clk) disable iff (rst) rec_valid_q |-> head_full);
-  buffer_room : assert property (@(posedge clk) disable iff (rst) (fetch_arrived_q && head_full && next_full) |-> rec_valid_q);
-  reserved_range : assert property (@(posedge clk) disable iff (rst) reserved <= 3'd4);
+  word_for_beat : assert property (@(posedge clk) disable iff (rst || !checks_armed) rec_valid_q |-> buffer_full[0]);
+  buffer_room : assert property (@(posedge clk) disable iff (rst || !checks_armed) (fetch_arrived_q && buffer_full[2]) |-> rec_valid_q);
+  reserved_range : assert property (@(posedge clk) disable iff (rst || !checks_armed) reserved <= 3'd4);
 
 endmodule
