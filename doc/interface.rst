@@ -93,7 +93,8 @@ When ready is low
        the parameter set is reserved), because the valid input is registered before the logic that
        decides ready
    * - ``hyp_ready``
-     - the hypothesis queue behind the port register is full, or the core is in reset
+     - the hypothesis queue behind the port register is full, or the core is in reset; with no beat
+       issued to the lanes it stays high for exactly four transfers after the queue was empty
    * - ``pred_valid``
      - the output queue is empty, or the core is in reset
 
@@ -166,6 +167,10 @@ If the core's acknowledge and its reset are seen in the same fabric cycle, the a
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - out
      - 1
+
+While the fabric domain is in reset, from the third rising edge of ``clk_fabric`` after
+``rst_fabric_n`` falls until the reset is released, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low,
+and any transfer presented is ignored.
 
 Registers
 ---------
