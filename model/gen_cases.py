@@ -20,7 +20,11 @@ REC_LAG = 0x04
 HYP_LATE = 0x08
 REC_GREEDY = 0x10
 HYP_AFTER_REC = 0x20
+HYP_FILL = 0x40
 END = 0x80
+
+# beats that the hypothesis queue takes with no beat issued
+HYP_QUEUE_DEPTH = 4
 
 
 class Block:
@@ -217,6 +221,21 @@ def case_short():
                               rng.randint(0, 1), rng.randint(0, 1), tag=tag)
             blocks.append(make_block(rng, word, flags))
             tag += 1
+
+    # LIC blocks that fill the hypothesis queue before their template is sent, drawn from their own
+    # generator so that the blocks above stay as they were
+    fill_rng = random.Random(15)
+    fills = [
+        (0, descriptor(2, 2, 3, 1, 1, 3, 2, 1, 0, tag=0x60)),
+        (6, descriptor(1, 1, 0, 1, 1, 2, 0, tag=0x61)),
+        (13, descriptor(0, 0, 1, 1, 0, 0, 2, 0, 1, tag=0x62)),
+        (21, descriptor(4, 3, 6, 0, 1, 4, 1, 1, 1, tag=0x63)),
+        (len(blocks), descriptor(0, 1, 2, 0, 1, 1, 1, 0, 0, tag=0x64)),
+    ]
+    for position, word in reversed(fills):
+        block = make_block(fill_rng, word, HYP_FILL)
+        assert block.desc.lic and block.desc.hyp_beats > HYP_QUEUE_DEPTH
+        blocks.insert(position, block)
     return blocks
 
 

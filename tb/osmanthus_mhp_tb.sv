@@ -17,6 +17,7 @@ module osmanthus_mhp_tb;
   localparam logic [7:0] HYP_LATE = 8'h08;
   localparam logic [7:0] REC_GREEDY = 8'h10;
   localparam logic [7:0] HYP_AFTER_REC = 8'h20;
+  localparam logic [7:0] HYP_FILL = 8'h40;
   localparam logic [7:0] END_MARK = 8'h80;
 
   // registers
@@ -30,6 +31,8 @@ module osmanthus_mhp_tb;
   localparam logic [31:0] REG_SCRATCH = 32'h1C;
   localparam logic [31:0] ID_VALUE = 32'h4D485031;
   localparam int LATENCY_LIMIT = 24;
+  localparam int HYP_QUEUE_DEPTH = 4;
+  localparam int FILL_HOLD_CYCLES = 40;
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
@@ -180,6 +183,11 @@ module osmanthus_mhp_tb;
   logic [79:0] pred_held_data = '0;
   int idle_cycles = 0;
   int check_block = 0;
+  int fill_block = -1;
+  int fill_released = -1;
+  int fill_count = 0;
+  int fill_wait = 0;
+  logic fill_gaps = 1'b1;
 
   // figures and expected register contents
   int hyp_accepted = 0;
@@ -202,6 +210,7 @@ module osmanthus_mhp_tb;
   logic core_was_reset = 1'b0;
   logic fabric_sync1 = 1'b0;
   logic fabric_sync2 = 1'b0;
+  logic fabric_in_reset = 1'b0;
   int core_resets = 0;
   logic ahb_busy = 1'b0;
 
@@ -213,6 +222,7 @@ module osmanthus_mhp_tb;
   always @(posedge clk_fabric) begin
     fabric_sync1 <= !rst_fabric_n;
     fabric_sync2 <= fabric_sync1;
+    fabric_in_reset <= fabric_sync2;
   end
 
   // helpers
@@ -365,6 +375,9 @@ module osmanthus_mhp_tb;
       if (hyp_block < num_blocks && (block_flags(hyp_block) & HYP_GAPS) != 0 && chance(hyp_short_gap_rate)) begin
         hyp_gap = 1;
       end
+      if (fill_block >= 0) begin
+        hyp_gap = fill_gaps ? 1 + below(3) : 0;
+      end
     end
 
     if (pred_fire) begin
@@ -409,6 +422,8 @@ module osmanthus_mhp_tb;
     ref_gap = 0;
     rec_gap = 0;
     hyp_gap = 0;
+    fill_block = -1;
+    fill_released = -1;
     pred_held = 1'b0;
     blocks_since_clear = 0;
     tag_valid = 1'b0;
@@ -422,6 +437,9 @@ module osmanthus_mhp_tb;
     logic [7:0] flags = block_flags(block);
     if (rec_beat != 0) begin
       return 1'b1;
+    end
+    if ((flags & HYP_FILL) != 0) begin
+      return fill_released == block;
     end
     if ((flags & REC_LAG) != 0) begin
       return ref_block > ((block + 1 < num_blocks) ? block + 1 : block);
@@ -439,6 +457,9 @@ module osmanthus_mhp_tb;
     end
     if (hyp_beat != 0) begin
       return 1'b1;
+    end
+    if ((flags & HYP_FILL) != 0) begin
+      return pred_block == block;
     end
     if ((flags & HYP_LATE) != 0) begin
       return rec_block > block && core_cycle >= rec_done_cycle[block] + 60;
@@ -519,10 +540,51 @@ module osmanthus_mhp_tb;
       fail($sformatf("prediction beat %h with no block open", pred_data));
       return;
     end
+    if (template_beats(pred_block) != 0 && rec_block <= pred_block) begin
+      fail($sformatf("case %s block %0d (tag %02h) sends beat %0d before its reconstructed template is complete",
+                     case_name, pred_block, block_tag(pred_block), pred_beat));
+    end
     index = pred_offset[pred_block] + pred_beat;
     if (pred_data !== pred_mem[index]) begin
       fail($sformatf("case %s block %0d (tag %02h) beat %0d of %0d: expected %h, got %h", case_name, pred_block,
                      block_tag(pred_block), pred_beat, out_beats(pred_block), pred_mem[index], pred_data));
+    end
+  endfunction
+
+  // A HYP_FILL block's reconstructed template is held back, so none of its beats can issue and the
+  // queue alone sets hyp_ready. Its hypotheses are offered in every cycle for one such block and
+  // with gaps for the next.
+  function automatic void check_hyp_fill();
+    if (fill_block < 0 && hyp_valid && hyp_beat == 0 && hyp_block < num_blocks
+        && (block_flags(hyp_block) & HYP_FILL) != 0 && fill_released != hyp_block) begin
+      fill_block = hyp_block;
+      fill_count = 0;
+      fill_wait = 0;
+      fill_gaps = !fill_gaps;
+    end
+    if (fill_block < 0) begin
+      return;
+    end
+
+    if (fill_count < HYP_QUEUE_DEPTH && !hyp_ready) begin
+      fail($sformatf("case %s block %0d (tag %02h): hyp_ready low after %0d hypothesis transfers into an empty queue",
+                     case_name, fill_block, block_tag(fill_block), fill_count));
+      fill_wait = FILL_HOLD_CYCLES;
+    end else if (fill_count >= HYP_QUEUE_DEPTH && hyp_ready) begin
+      fail($sformatf("case %s block %0d (tag %02h): hyp_ready high after %0d hypothesis transfers with no beat issued",
+                     case_name, fill_block, block_tag(fill_block), fill_count));
+      fill_wait = FILL_HOLD_CYCLES;
+    end else if (fill_count >= HYP_QUEUE_DEPTH) begin
+      fill_wait++;
+    end
+    if (hyp_fire) begin
+      fill_count++;
+    end
+
+    // then the template is let go
+    if (fill_wait >= FILL_HOLD_CYCLES) begin
+      fill_released = fill_block;
+      fill_block = -1;
     end
   endfunction
 
@@ -571,6 +633,7 @@ module osmanthus_mhp_tb;
         ref_fire = reftpl_valid && reftpl_ready;
         rec_fire = rectpl_valid && rectpl_ready;
         hyp_fire = hyp_valid && hyp_ready;
+        check_hyp_fill();
         check_prediction();
         if (idle_cycles > STALL_LIMIT && work_open() && !desc_hold && !hyp_hold) begin
           fail($sformatf("no transfer for %0d cycles: descriptors %0d, reference block %0d, reconstructed block %0d, hypothesis block %0d beat %0d, prediction block %0d beat %0d",
@@ -657,6 +720,44 @@ module osmanthus_mhp_tb;
     end
     ahb_busy = 1'b0;
   endtask
+
+  // From the third fabric edge of a reset until its release the slave shows an idle bus. Transfers
+  // are offered only while the pin is still low, so that none is sampled at the release edge, and
+  // they come from their own generator to leave the stream pacing of each run as it was.
+  logic reset_traffic = 1'b0;
+  logic [31:0] traffic_state = 32'h6A09E667;
+
+  function automatic logic [31:0] traffic_random();
+    traffic_state = traffic_state ^ (traffic_state << 13);
+    traffic_state = traffic_state ^ (traffic_state >> 17);
+    traffic_state = traffic_state ^ (traffic_state << 5);
+    return traffic_state;
+  endfunction
+
+  always @(negedge clk_fabric) begin
+    if (fabric_sync2 && fabric_in_reset && (!ahb_hreadyout || ahb_hresp)) begin
+      fail($sformatf("fabric in reset with ahb_hreadyout %b and ahb_hresp %b", ahb_hreadyout, ahb_hresp));
+    end
+
+    if (fabric_in_reset && !rst_fabric_n && !ahb_busy) begin
+      logic [31:0] pick = traffic_random();
+      logic [31:0] address = traffic_random();
+      reset_traffic = 1'b1;
+      ahb_hsel = 1'b1;
+      ahb_htrans = pick[3:0] == 0 ? 2'b11 : 2'b10;
+      ahb_hwrite = pick[6:4] < 5;
+      ahb_hsize = pick[11:8] == 0 ? pick[14:12] : 3'd2;
+      ahb_haddr = {address[31:6], pick[6:4] == 3 ? REG_CTRL[5:0] : pick[6:4] == 5 ? REG_ID[5:0] : REG_SCRATCH[5:0]};
+      ahb_hwdata = pick[6:4] == 3 ? 32'h3 : traffic_random();
+    end else if (reset_traffic) begin
+      reset_traffic = 1'b0;
+      if (!ahb_busy) begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hsize = 3'd2;
+      end
+    end
+  end
 
   task automatic reg_read(input logic [31:0] address, output logic [31:0] data);
     int result;
