@@ -24,3 +24,8 @@ EQ_VERSION = eqcheck --version
 
 # testbench build for development runs, with the options of the open simulator that sign-off uses
 BENCH_BUILD = poppy verilate
+
+# simulator runs outside sign-off: scan shift on a netlist with the kit's cell models, and the
+# four-state reset run on the RTL
+SIM_SCAN = poppy sim -nospecify --threads $(THREADS) --top scan_shift_tb
+SIM_RESET = poppy sim --threads $(THREADS) --top reset_x_tb
