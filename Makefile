@@ -15,7 +15,8 @@ include tools/tools.mk
 export DESIGN BUILD_DIR FLOW_HOME PLATFORM_DIR THREADS NETLIST SDC_FUNC SDC_SHIFT
 
 .DELETE_ON_ERROR:
-.PHONY: all tool-versions synth floorplan pdn scan slice gpl stitch dpl flow flow-check views bench equivalence equivalence-synth early signoff ci clean FORCE
+.PHONY: all tool-versions synth floorplan pdn scan slice gpl stitch dpl flow flow-check placed-views \
+    cts grt drt eco fill gds views route bench equivalence equivalence-synth early signoff ci clean FORCE
 
 all: flow
 
@@ -52,8 +53,11 @@ $(NETLIST): $(STAMPS)/synth.sha256
 synth: $(NETLIST)
 
 # layout stages: number, name, script and input
-STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch detail_place
-FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) scripts/check_floorplan.py,$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
+STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch detail_place \
+    cts global_route detail_route eco fill
+VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl
+CHECK_SCRIPTS := scripts/check_floorplan.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
 
 define layout_stage
 $(STAMPS)/$(2).sha256: flow/$(3).tcl $(4) $$(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk FORCE
@@ -72,13 +76,22 @@ $(eval $(call layout_stage,5,slice,slice_place,$(BUILD_DIR)/4_scan.odb))
 $(eval $(call layout_stage,6,gpl,global_place,$(BUILD_DIR)/5_slice.odb))
 $(eval $(call layout_stage,7,stitch,scan_stitch,$(BUILD_DIR)/6_gpl.odb))
 $(eval $(call layout_stage,8,dpl,detail_place,$(BUILD_DIR)/7_stitch.odb))
+$(eval $(call layout_stage,9,cts,cts,$(BUILD_DIR)/8_dpl.odb))
+$(eval $(call layout_stage,10,grt,global_route,$(BUILD_DIR)/9_cts.odb))
+$(eval $(call layout_stage,11,drt,detail_route,$(BUILD_DIR)/10_grt.odb))
+$(eval $(call layout_stage,12,eco,eco,$(BUILD_DIR)/11_drt.odb))
+$(eval $(call layout_stage,13,fill,fill,$(BUILD_DIR)/12_eco.odb))
+
+# the router and the routed repairs take more threads than the other stages
+ROUTE_THREADS ?= 8
+export ROUTE_THREADS
 
 # views of the placed design for sign-off, equivalence and pictures
 PLACED := $(BUILD_DIR)/8_dpl
 $(PLACED).def $(PLACED).v &: $(PLACED).odb flow/export_views.tcl
 	$(call run_logged,IN_DB=$< OUT_DEF=$(PLACED).def OUT_NETLIST=$(PLACED).v $(PNR_EXPORT),8_dpl_views)
 
-views: $(PLACED).def $(PLACED).v
+placed-views: $(PLACED).def $(PLACED).v
 
 # The placed design fails on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply.
@@ -89,7 +102,45 @@ $(PLACED).checked: $(PLACED).odb $(SDC_FUNC) $(SDC_SHIFT) flow/check_layout.tcl
 
 flow-check: $(PLACED).checked
 
-flow: views flow-check
+flow: placed-views flow-check
+
+# final layout and hand-off views
+FINAL := $(BUILD_DIR)/13_fill
+FINAL_DEF := $(FINAL).def
+GDS_FILE := $(BUILD_DIR)/$(DESIGN).gds
+VIEW_CORNERS := SS TT FF
+# the RAM macros have no drawn layout
+GDS_ALLOW_EMPTY := fake.*
+GDS = klayout -zz -r flow/gds.py
+TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(corner).lib $(BUILD_DIR)/$(DESIGN)_$(corner).spef)
+
+$(FINAL_DEF): $(FINAL).odb
+
+$(STAMPS)/gds.sha256: $(FINAL_DEF) flow/gds.py FORCE
+	$(call write_stamp,$(GDS))
+
+$(GDS_FILE): $(STAMPS)/gds.sha256
+	$(call run_logged,IN_DEF=$(FINAL_DEF) OUT_GDS=$@ GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS),14_gds)
+
+$(STAMPS)/abstract.sha256: $(FINAL).odb flow/abstract.tcl $(FLOW_SHARED) tools/tools.mk FORCE
+	$(call write_stamp,$(PNR))
+
+$(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).v &: $(STAMPS)/abstract.sha256
+	$(call run_logged,IN_DB=$(FINAL).odb $(PNR) flow/abstract.tcl,15_abstract)
+
+define timing_view
+$(STAMPS)/timing_$(1).sha256: $(FINAL).odb flow/timing_views.tcl $(FLOW_SHARED) $(SDC_FUNC) tools/tools.mk FORCE
+	$$(call write_stamp,$(PNR) $(1))
+
+# one session for each corner, so that no view takes another corner's delays
+$(BUILD_DIR)/$(DESIGN)_$(1).lib $(BUILD_DIR)/$(DESIGN)_$(1).spef &: $(STAMPS)/timing_$(1).sha256
+	$$(call run_logged,IN_DB=$(FINAL).odb VIEW_CORNER=$(1) $(PNR) flow/timing_views.tcl,15_timing_$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+route: $(FINAL_DEF)
+gds: $(GDS_FILE)
+views: $(GDS_FILE) $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).v $(TIMING_VIEWS)
 
 # testbench in the simulator, outside sign-off
 BENCH_DIR := $(BUILD_DIR)/bench
@@ -106,7 +157,7 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 	while read -r words; do \
 	    log=$(BENCH_DIR)/$$(echo "$$words" | sed -e 's/^+//' -e 's/[^A-Za-z0-9=]\{1,\}/_/g').log; \
 	    $(BENCH_DIR)/$(BENCH_TOP) $$words +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	        echo "PASS $$words"; else echo "FAIL $$words ($$log)"; failed=1; fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
@@ -133,15 +184,30 @@ $(eval $(call equivalence,$(BUILD_DIR)/equivalence_synth,$(NETLIST),equivalence-
 early: $(PLACED).def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# the sign-off command, then the project's own checks on the final layout, each run whatever the others gave
+SIGNOFF_ARGS ?=
+OWN_CHECKS := scan-sim reset-sim targets final-floorplan
+
+final-floorplan: $(FINAL_DEF)
+	IN_DB=$(FINAL).odb IN_DEF=$(FINAL_DEF) python3 scripts/check_floorplan.py
+
+signoff: $(FINAL_DEF) $(GDS_FILE) views
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(BUILD_DIR)/$(DESIGN).v; then \
+	        echo "PASS $$check"; else echo "FAIL $$check"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+.PHONY: final-floorplan
 
 # continuous integration
-CI_STEPS := signoff-function pytest flow equivalence early floorplan
-CI_AFTER_FLOW := equivalence early floorplan
+CI_STEPS := signoff-function pytest flow equivalence early floorplan scan-sim reset-sim targets
+CI_AFTER_FLOW := equivalence early floorplan scan-sim targets
 
 ci-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-pytest:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -151,6 +217,31 @@ ci-flow: flow
 ci-equivalence: equivalence
 
 ci-early: early
+
+ci-scan-sim: $(PLACED).v
+	$(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(PLACED).v
+
+ci-reset-sim: reset-sim
+
+ci-targets: $(PLACED).v
+	$(MAKE) --no-print-directory targets CHECK_NETLIST=$(PLACED).v
+
+# own checks: scan shift through the chains of a netlist, four-state reset of the RTL, targets
+CHECK_NETLIST ?= $(BUILD_DIR)/$(DESIGN).v
+SIGNOFF_BENCH_LOGS := build/signoff/$(DESIGN)/bench
+
+scan-sim:
+	python3 scripts/scan_sim.py --netlist $(CHECK_NETLIST) --out $(BUILD_DIR)/scan_sim \
+	    --cells $(PLATFORM_DIR)/verilog/stdcell --simulator "$(SIM_SCAN)"
+
+reset-sim:
+	python3 scripts/reset_sim.py --out $(BUILD_DIR)/reset_sim --simulator "$(SIM_RESET)"
+
+targets:
+	python3 scripts/check_targets.py --netlist $(CHECK_NETLIST) --synth $(NETLIST) \
+	    --floorplan $(BUILD_DIR)/2_floorplan.def --bench $(SIGNOFF_BENCH_LOGS)
+
+.PHONY: scan-sim reset-sim targets
 
 ci-floorplan: $(PLACED).def
 	IN_DB=$(PLACED).odb IN_DEF=$(PLACED).def python3 scripts/check_floorplan.py

@@ -11,6 +11,7 @@ set platform  [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set build_dir [env_or BUILD_DIR build/$design]
 set netlist   [env_or NETLIST $build_dir/1_synth.v]
 set sdc_func  [env_or SDC_FUNC constraints/func.sdc]
+set sdc_shift [env_or SDC_SHIFT constraints/shift.sdc]
 set threads   [env_or THREADS 4]
 set flow_dir  [file dirname [file normalize [info script]]]
 set repo_dir  [file dirname $flow_dir]
@@ -73,7 +74,7 @@ set m6_pitch        5.4
 set m6_offset       0.513
 set m7_width        0.544
 set m7_spacing      0.352
-set m7_pitch        21.6
+set m7_pitch        10.8
 set m7_offset       2.0
 set m8_width        1.6
 set m8_spacing      1.0
@@ -121,6 +122,31 @@ set place_seed      1
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set layer_adjustment 0.25
 
+# clock tree
+set repair_corners   {SS FF}
+set clock_buffer     BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew   20
+set clock_max_slew   50
+
+# timing repair after the tree and after global routing, in ps
+set setup_margin     5
+set hold_margin      10
+# room kept for hold buffers, mostly in the RAM pin channels
+set repair_utilization 80
+
+# routing
+# via keep-out along the template RAM's pin edge, west and east of it, in um
+set pin_edge_keepout {0.05 0.1}
+set pin_edge_via    V4
+set route_threads   [env_or ROUTE_THREADS $threads]
+set route_iterations 64
+set rcx_rules       $platform/rcx_patterns.rules
+set eco_rounds      2
+
+# fill
+set fill_cells      {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
 # files shared between stages and the floorplan check
 set geometry_file   $build_dir/floorplan_geometry.txt
 set chain_file      $build_dir/scan_chains.txt
@@ -132,6 +158,38 @@ proc read_libraries {} {
     }
 }
 
+# every corner of sign-off in one session, for the repairs after the tree
+proc corner_libraries {corner} {
+    set libs {}
+    foreach tag {LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend libs {*}[glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_*.lib.gz]
+        }
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+    }
+    concat $libs $::ram_libs
+}
+
+proc read_corner_libraries {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc report_slacks {corners} {
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+    foreach scene [concat $corners [lmap corner $corners { string cat shift_ $corner }]] {
+        puts "scene $scene"
+        report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1
+    }
+}
+
 proc read_constraints {} {
     # an SDC object that matches nothing is only a warning, so the warnings are made fatal here
     tee -variable sdc_log [list read_sdc $::sdc_func]
@@ -140,6 +198,34 @@ proc read_constraints {} {
         error "constraints match nothing:\n[join $unmatched \n]"
     }
     source $::rc_script
+}
+
+# The scan enable is left free in the flow, so that the shift paths into the scan inputs are
+# timed and get hold repair. Its own paths are never timed at sign-off, where each mode holds it.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
+
+# constraints of the built tree, whose mean arrival sets the port budgets
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    set_mode func
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_layer_rc -layer M8 -resistance $::m8_resistance
+    set_layer_rc -layer M9 -resistance $::m9_resistance
+    free_scan_enable
+
+    # Shift mode is timed beside the functional one, because in test mode the reset inputs reach
+    # the synchronizers' first stages with a hold check that the functional mode waives.
+    read_sdc -mode shift $::sdc_shift
+    foreach corner $::repair_corners {
+        define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+    }
+    set_propagated_clock [all_clocks]
+    set_mode func
 }
 
 proc check_constraints {} {

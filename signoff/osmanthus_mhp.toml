@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/osmanthus_mhp/1_synth.v"
-def = "build/osmanthus_mhp/8_dpl.def"
+def = "build/osmanthus_mhp/13_fill.def"
+gds = "build/osmanthus_mhp/osmanthus_mhp.gds"
 
 # RAM macros, simulated by the project's own models
 [[macro]]
@@ -13,6 +14,17 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# register port inputs that the slave never reads
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[6]", "ahb_haddr[7]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]",
+    "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]",
+    "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+    "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]",
+]
+reason = "Only word transfers are taken and ahb_haddr[5:2] selects the register, so the byte offset and the upper address bits are not decoded. ahb_hburst and ahb_hprot are not used, and ahb_htrans[1] alone tells a NONSEQ or SEQ transfer from IDLE or BUSY (Osmanthus-MHP interface, section Register port)."
 
 [[mode]]
 name = "func"

@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] config.tcl]
+set in_db  [env_or IN_DB $build_dir/8_dpl.odb]
+set out_db [env_or OUT_DB $build_dir/9_cts.odb]
+
+read_corner_libraries $repair_corners
+read_db $in_db
+read_constraints
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+free_scan_enable
+
+# port buffers, the scan enable tree, which synthesis built, and the other limits
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# RAM clock pins
+# The tree builder would give the RAMs a macro tree of their own, clocked well before the
+# registers, so their clock pins come off the port nets here and join the register tree below.
+set ram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+        if {[llength $ports] && [lindex $ports 0] in {clk_core clk_fabric}} {
+            lappend ram_clock_pins [list $iterm [lindex $ports 0]]
+            $iterm disconnect
+        }
+    }
+}
+puts "clock tree: [llength $ram_clock_pins] RAM clock pins held off the tree"
+
+# clock trees
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+    -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
+
+# leaf buffers, which drive register clock pins behind no clock gate
+proc leaf_buffers {port} {
+    set nets [list [[$::block findBTerm $port] getNet]]
+    set leaves {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        set driver "NULL"
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            } elseif {[string match SDF* [$master getName]]} {
+                incr registers
+            }
+        }
+        if {$registers && $driver ne "NULL"} {
+            lappend leaves $driver
+        }
+    }
+    return $leaves
+}
+
+# Each RAM takes a buffer of its own beside its clock pins, fed where the nearest leaf buffer is
+# fed. A RAM clock pin loads about as much as a whole leaf, which on a leaf net would make the
+# RAM and that leaf's registers late.
+set clock_master [[ord::get_db] findMaster $clock_buffer]
+set leaves_of [dict create]
+set ram_nets [dict create]
+set ram_buffers 0
+foreach entry $ram_clock_pins {
+    lassign $entry iterm port
+    set ram [$iterm getInst]
+    set key [list [$ram getName] $port]
+    if {[dict exists $ram_nets $key]} {
+        $iterm connect [dict get $ram_nets $key]
+        continue
+    }
+    if {![dict exists $leaves_of $port]} {
+        dict set leaves_of $port [leaf_buffers $port]
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves_of $port] {
+        lassign [[$leaf findITerm A] getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of the $port tree for [$ram getName]"
+    }
+    set name "clkbuf_ram_$ram_buffers"
+    set buffer [odb::dbInst_create $block $clock_master $name]
+    $buffer setLocation [expr {$x + $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    dict set ram_nets $key $net
+    incr ram_buffers
+    puts [format "clock tree: %s fed beside leaf %s, %.1f um away" [$ram getName] [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+
+# port budgets against the built tree
+read_built_constraints
+detailed_placement
+
+# setup and hold at every corner
+estimate_parasitics -placement
+report_clock_skew
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+detailed_placement
+check_placement -verbose
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_clock_skew -hold
+report_slacks $repair_corners
+report_checks -path_delay max -group_path_count 5 -format full -fields {slew capacitance fanout} -digits 1 \
+    > $build_dir/9_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full -digits 1 > $build_dir/9_cts_hold.rpt
+
+check_supplies
+check_macros
+write_db $out_db
