@@ -188,7 +188,7 @@ early: $(PLACED).def
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-sim reset-sim targets final-floorplan
 
-final-floorplan: $(FINAL_DEF)
+final-floorplan:
 	IN_DB=$(FINAL).odb IN_DEF=$(FINAL_DEF) python3 scripts/check_floorplan.py
 
 signoff: $(FINAL_DEF) $(GDS_FILE) views

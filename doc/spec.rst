@@ -465,7 +465,9 @@ Floorplan
 
 The core area is the synthesized cell area plus the 6,180 um2 of the six RAMs, divided by the starting
 utilization of 54%, with the long edge north at about 2:1.
-The first synthesis gave 5,737 um2 of cells, so the core is 209.6 x 105.3 um (22,068 um2).
+The synthesis of the frozen RTL gives 5,931 um2 of cells, so the core and the die are
+(5,931 + 6,180) / 0.54 = 22,427 um2, at 2:1 a core of 211.9 x 105.8 um (the first synthesis, before the
+last RTL changes, gave 5,737 um2 and 209.6 x 105.3 um).
 
 .. list-table::
    :header-rows: 1
@@ -507,10 +509,37 @@ Power grid
 ==========
 
 The grid has M1 and M2 rails on the 0.27 um rows, M5 and M6 straps every 5.4 um, M7 straps of 0.544 um
-every 21.6 um to join M6 to M8, and an M8 and M9 mesh of 1.6 um straps every 10.8 um.
+every 10.8 um to join M6 to M8, and an M8 and M9 mesh of 1.6 um straps every 10.8 um.
+The M7 pitch was first 21.6 um, which left the last M7 strap at x = 197.3 um, so both template RAMs and
+the east 13 um of the core drew their current sideways on M6 and dropped 3.8% of the supply; at
+10.8 um the drop is within the 2% limit.
 The M9 straps are the block's power pins.
 Each RAM pin channel has M5 straps of both supplies.
 The via arrays between M6 and M7, M7 and M8, and M8 and M9 use cut pitches of 0.078, 0.078 and
 0.114 um, which keep them within the kit's spacing rules.
 The static IR drop limit is 2% of the supply on each rail, with 3.5 mW on each 256x128 RAM and 1.5 mW
 on each 128x64 RAM.
+
+Clock trees
+===========
+
+Both clocks are built as trees of LVT buffers after placement, with clock wires estimated on M5.
+The RAM clock pins are taken off the tree builder and driven afterwards by a buffer of their own beside
+the nearest leaf buffer, so that each RAM is clocked with the registers around it and not ahead of them.
+Every port gets a buffer at the clock-tree stage.
+After the tree the flow times both modes at the slow and fast corners and repairs setup and hold with a
+hold margin of 10 ps, which covers the 50 ps hold requirement of the RAM inputs.
+
+Routing
+=======
+
+Signals are routed on M1 to M7 and supplies on M1 to M9.
+Vias from M5 onto the template RAMs' pins land against the RAMs' own M4 supply straps, so a V4 keep-out
+lies along the pin edge of both template RAMs.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``31ec9cb``.
+A later change of the RTL needs a reason from a report, a review or a failing test, given in its commit.
+The pin-order file is final at the freeze.

@@ -201,6 +201,10 @@ def main():
         x, y = component["at"]
         return (x, y, x + width, y + height)
 
+    # filler cells fill the rows after routing and count for no utilization
+    fillers = {name for name, component in design.components.items()
+               if cells[component["master"]]["class"] == "CORE SPACER"}
+
     unplaced = [name for name, component in design.components.items() if component["at"] is None]
     report.check("placement", unplaced, f"{len(design.components)} instances, {len(unplaced)} unplaced")
     if unplaced:
@@ -212,6 +216,8 @@ def main():
     macro_area = 0.0
     cell_area = 0.0
     for name, component in design.components.items():
+        if name in fillers:
+            continue
         width, height = cells[component["master"]]["size"]
         if cells[component["master"]]["class"].startswith("BLOCK"):
             macro_area += width * height
@@ -477,7 +483,7 @@ def main():
                 free -= (min(high, keepout[2]) - max(low, keepout[0])) * (min(die_y1, keepout[3]) - max(die_y0, keepout[1]))
         used = 0.0
         for name, component in design.components.items():
-            if name in macros:
+            if name in macros or name in fillers:
                 continue
             cell_box = box(name)
             centre = (cell_box[0] + cell_box[2]) / 2

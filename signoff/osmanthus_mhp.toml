@@ -63,3 +63,25 @@ reason = "four-phase request and acknowledge, and the core's reset state, each t
 scheme = "qualified"
 from = ["u_bridge.held_*"]
 reason = "held words load only while no request is open and are captured only after the request or acknowledge has passed its synchronizer"
+
+# the project's own checks, each shown to fail on a damaged copy
+[[fault]]
+patch = "tests/faults/template_latency_long.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ahb_hreadyout_reset.patch"
+command = "make reset-sim"
+says = "unknown control output"
+
+[[fault]]
+name = "crossed_scan_input"
+build = "sed -i -e '0,/(scan_in\\[5\\])/s//(scan_in[6])/' build/osmanthus_mhp/osmanthus_mhp.v"
+command = "make scan-sim"
+says = "bits out of order"
+
+[[fault]]
+name = "moved_slice_register"
+build = "python3 tests/faults/move_slice_register.py build/osmanthus_mhp/13_fill.def"
+command = "make final-floorplan"
+says = "FAIL slice placement"

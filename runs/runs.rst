@@ -1,0 +1,37 @@
+====
+Runs
+====
+
+One row per run that decided something; each run's record is beside this table.
+Slack is at the slow corner in ps; hold is at the fast corner once a clock tree exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area um2
+   * - 01
+     - c0db796
+     - detailed placement
+     - +22.3
+     - 0
+     - -11.6 (no tree)
+     - 37 tracks (estimate)
+     - not routed
+     - 12,886
+   * - 02
+     - e2a84ff
+     - GDS, sign-off OPEN (IR drop)
+     - +31.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 13,840
