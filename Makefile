@@ -200,7 +200,12 @@ signoff: $(FINAL_DEF) $(GDS_FILE) views
 	done; \
 	exit $$failed
 
-.PHONY: final-floorplan
+# picture of the routed layout for the README, signal layers shown
+picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=doc/layout.png RESOLUTION=0.3 \
+	    HIDE_LAYERS="M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" openroad -exit -no_init flow/picture.tcl
+
+.PHONY: final-floorplan picture
 
 # continuous integration
 CI_STEPS := signoff-function pytest flow equivalence early floorplan scan-sim reset-sim targets

@@ -8,9 +8,10 @@ foreach lef [concat $cell_lefs $ram_lefs] {
 }
 read_def $def_file
 
-# cells, macros and pins; the grid and the wires would hide the cells
+# the placed picture hides every layer, so that the cells show; the routed one keeps the signal layers
+set hidden_layers [env_or HIDE_LAYERS {M1 M2 M3 M4 M5 M6 M7 M8 M9}]
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+foreach layer $hidden_layers {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$options $image_file
+save_image -resolution [env_or RESOLUTION 0.25] {*}$options $image_file

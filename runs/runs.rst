@@ -35,3 +35,12 @@ Slack is at the slow corner in ps; hold is at the fast corner once a clock tree 
      - 0
      - 0
      - 13,840
+   * - 03
+     - e73eb4a
+     - GDS, sign-off PASS
+     - +35.4
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 13,916

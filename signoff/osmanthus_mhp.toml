@@ -72,13 +72,14 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/ahb_hreadyout_reset.patch"
 command = "make reset-sim"
-says = "unknown control output"
+says = "unknown control output: ahb_hreadyout"
 
 [[fault]]
 name = "crossed_scan_input"
 build = "sed -i -e '0,/(scan_in\\[5\\])/s//(scan_in[6])/' build/osmanthus_mhp/osmanthus_mhp.v"
 command = "make scan-sim"
 says = "bits out of order"
+needs = ["build/osmanthus_mhp/osmanthus_mhp.v"]
 
 [[fault]]
 name = "moved_slice_register"
