@@ -94,10 +94,10 @@ module mhp_param_solver (
   logic                   o1_clock;
   logic                   o1_valid;
   logic signed [7:0]      o1_scale;
-  logic signed [26:0]     o1_total;
+  logic signed [23:0]     o1_total;
   list_tag_t              o1_tag;
 
-  logic signed [26:0]     o2_shifted;
+  logic signed [23:0]     o2_shifted;
   logic signed [15:0]     o2_offset;
 
   // block held for list 1 and for the offset
@@ -254,7 +254,7 @@ module mhp_param_solver (
 
   always_ff @(posedge s3_clock) begin
     s3_quotient <= 44'(s2_product >>> (7'(s2_tag.msb) + 7'd10));
-    s3_half <= s2_product[6'(s2_tag.msb) + 6'd9];
+    s3_half <= 1'(s2_product >>> (7'(s2_tag.msb) + 7'd9));
     s3_tag <= s2_tag;
   end
 
@@ -297,16 +297,16 @@ module mhp_param_solver (
 
   always_ff @(posedge o1_clock) begin
     o1_scale <= s4_scale;
-    o1_total <= offset_base - s4_scale * $signed({1'b0, s4_sum_x});
+    o1_total <= 24'((offset_base - s4_scale * $signed({1'b0, s4_sum_x})) >>> 3);
     o1_tag <= s4_tag;
   end
 
   // offset shift by n + 1 and saturation
   always_comb begin
-    o2_shifted = o1_total >>> (4'(held_tcode) + 4'd3);
-    if (o2_shifted > 27'sd32767) begin
+    o2_shifted = o1_total >>> held_tcode;
+    if (o2_shifted > 24'sd32767) begin
       o2_offset = 16'sh7fff;
-    end else if (o2_shifted < -27'sd32768) begin
+    end else if (o2_shifted < -24'sd32768) begin
       o2_offset = 16'sh8000;
     end else begin
       o2_offset = 16'(o2_shifted);
