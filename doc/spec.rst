@@ -465,9 +465,9 @@ Floorplan
 
 The core area is the synthesized cell area plus the 6,180 um2 of the six RAMs, divided by the starting
 utilization of 54%, with the long edge north at about 2:1.
-The synthesis of the frozen RTL gives 5,931 um2 of cells, so the core and the die are
-(5,931 + 6,180) / 0.54 = 22,427 um2, at 2:1 a core of 211.9 x 105.8 um (the first synthesis, before the
-last RTL changes, gave 5,737 um2 and 209.6 x 105.3 um).
+The synthesis of the RTL as signed off (the freeze with the change listed under "RTL freeze") gives
+5,990 um2 of cells, so the core and the die are (5,990 + 6,180) / 0.54 = 22,536 um2, at 2:1 a core of
+211.8 x 106.4 um (the first synthesis, before the last RTL changes, gave 5,737 um2 and 209.6 x 105.3 um).
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +527,9 @@ Both clocks are built as trees of LVT buffers after placement, with clock wires 
 The RAM clock pins are taken off the tree builder and driven afterwards by a buffer of their own beside
 the nearest leaf buffer, so that each RAM is clocked with the registers around it and not ahead of them.
 Every port gets a buffer at the clock-tree stage.
+``test_mode`` reaches the test enable of every clock gate; it is a constant in the functional view,
+which repair leaves alone, so its buffer tree is built at the clock-tree stage with a 20% slew margin
+and kept through the timing repairs.
 After the tree the flow times both modes at the slow and fast corners and repairs setup and hold with a
 hold margin of 10 ps, which covers the 50 ps hold requirement of the RAM inputs.
 
@@ -543,3 +546,16 @@ RTL freeze
 The RTL is frozen at commit ``31ec9cb``.
 A later change of the RTL needs a reason from a report, a review or a failing test, given in its commit.
 The pin-order file is final at the freeze.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``5b11df8``
+     - the solver's rounding bit is taken by an arithmetic shift, and the offset sum drops its three low
+       bits before its register
+     - equivalence with the RTL was inconclusive: the rounding bit's index could pass the end of the
+       product in the reference (synthesis warning SV-276), and the offset sum's low bits, which the
+       shift always discards, had no partner in the netlist

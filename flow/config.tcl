@@ -202,6 +202,10 @@ proc read_constraints {} {
 
 # The scan enable is left free in the flow, so that the shift paths into the scan inputs are
 # timed and get hold repair. Its own paths are never timed at sign-off, where each mode holds it.
+# test_mode reaches every clock gate's test enable; sign-off's slew there came out 5% above the
+# flow's estimate, so its tree is built with this margin (percent)
+set test_enable_slew_margin 20
+
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]

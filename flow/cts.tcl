@@ -16,9 +16,30 @@ set dbu [$block getDbUnitsPerMicron]
 free_scan_enable
 
 # port buffers, the scan enable tree, which synthesis built, and the other limits
+# test_mode is a constant in the functional view, and repair leaves constant nets alone, so its
+# fan-out to every clock gate's test enable gets its buffers with the case analysis lifted for
+# this repair only; timing repair keeps it constant
 buffer_ports
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $test_enable_slew_margin
+set_case_analysis 0 [get_ports test_mode]
+
+# The timing repairs see test_mode as a constant and would take its buffers out again, so the
+# tree from the port through its buffers is kept as it stands.
+set frontier [list [[$block findBTerm test_mode] getNet]]
+while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match {BUF*} [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        lappend frontier [[$inst findITerm Y] getNet]
+    }
+}
 detailed_placement
 
 # RAM clock pins

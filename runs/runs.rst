@@ -44,3 +44,21 @@ Slack is at the slow corner in ps; hold is at the fast corner once a clock tree 
      - 0
      - 0
      - 13,916
+   * - 04
+     - a3ba0bf
+     - GDS, sign-off FAIL (slew on test_mode)
+     - +35.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 13,840
+   * - 05
+     - see 05_signoff.rst
+     - GDS, sign-off PASS
+     - +41.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 13,830
