@@ -67,7 +67,7 @@ Power
 The macro's power pins are its M9 straps (``VDD`` and ``VSS``), 1.6 um wide every 10.8 um.
 The static IR drop limit of 2% of the supply is shared between the chip grid and the macro grid, since
 their drops add.
-With ideal supplies at its M9 pins the macro drops 1.71% on VDD and 1.54% on VSS at the workload's power
+With ideal supplies at its M9 pins the macro drops 1.72% on VDD and 1.52% on VSS at the workload's power
 of 64 mW, with 3.5 mW on each 256x128 RAM and 1.5 mW on each 128x64 RAM, so the chip grid must deliver
-the supply to the M9 pins within 0.29% of the supply.
+the supply to the M9 pins within 0.28% of the supply.
 The M9 straps reach about 0.55 um past the die's north edge, which the chip floorplan must allow for.

@@ -8,42 +8,44 @@ It is one flat ASAP7 hard macro, `osmanthus_mhp`, clocked at 1.188 GHz, with six
 
 ![routed layout, signal layers M2 to M7](doc/layout.png)
 
-The picture is the routed layout of run 03, drawn by `make picture`.
+The picture is the routed layout of run 05, drawn by `make picture`.
 
 ## Targets
 
-The figures come from run 03 (flow and RTL of commit `e73eb4a`, RTL frozen at `31ec9cb`), measured by the
+The figures come from run 05 (commit `2af8fc1`; RTL frozen at `31ec9cb`, with one change after the freeze
+in `5b11df8`), measured by the
 `signoff` command unless the last column names one of the project's own checks.
 Figures that rest on the RAMs' typical-only Liberty and their stated power (timing through the RAMs,
 power and IR drop) are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_core setup, func | 841.75 ps at SS, TT, FF with 5% OCV | +35.4 ps SS, +197 TT, +253 FF | slack |
-| clk_core setup, shift | 10 ns | +679 ps SS | slack |
-| hold, both modes | met at SS, TT, FF | +26.8 ps SS, +17.5 TT, +10.9 FF | slack |
-| clock skew / port skew | ASAP7: 30 ps of the mean | 22.6 ps / 12.6 ps | clocks |
+| clk_core setup, func | 841.75 ps at SS, TT, FF with 5% OCV | +41.4 ps SS, +190 TT, +250 FF | slack |
+| clk_core setup, shift | 10 ns | +680 ps SS | slack |
+| hold, both modes | met at SS, TT, FF | +21.5 ps SS, +14.1 TT, +7.0 FF | slack |
+| clock skew / port skew | ASAP7: 30 ps of the mean | 19.2 ps / 10.1 ps | clocks |
 | throughput | at least 7.76 samples per cycle | 7.992 | bench, goal |
 | template latency | at most 24 cycles | 16 | bench (`LATENCY` register), `make targets` |
 | accumulator feedback | one cycle | met: assertion on every run, no multicycle exception | bench, slack |
 | lanes | 6 to 8 | 8 | |
-| SLVT share | at most 32% of cells | 9.0% | `make targets` |
-| outline | about 2:1, long edge north, 54% at the floorplan | 211.9 x 105.8 um, 2.00:1, 54.0% | `make targets` |
-| placed cells | about 49,000 | 48,470 (7,736 um2, 62.6% utilization) | placement |
+| SLVT share | at most 32% of cells | 9.1% | `make targets` |
+| outline | about 2:1, long edge north, 54% at the floorplan | 211.8 x 106.4 um, 1.99:1, 54.0% | `make targets` |
+| placed cells | about 49,000 | 47,423 (7,650 um2, 62.0% utilization) | placement |
 | signal layers | M1 to M7, supplies to M9 | M2 to M7 used, supplies on M1 to M9 | routing, `make final-floorplan` |
-| static IR drop | 2% per rail | 1.71% VDD, 1.54% VSS (estimate) | ir |
+| static IR drop | 2% per rail | 1.72% VDD, 1.52% VSS (estimate) | ir |
 | slice placement | in its lane column, within 2 um of its site | 5,584 registers, all at 0.00 um | `make final-floorplan` |
-| scan | 16 + 1 chains, full scan | 17 chains of 602 to 603 and 120 flops flushed | `make scan-sim` |
+| scan | 16 + 1 chains, full scan | 17 chains of 601 to 602 and 120 flops flushed | `make scan-sim` |
 | DRC, LVS, router markers | none beyond a stock block | 0 | drc, lvs, routing |
 | coverage | 90% of lines and branches | 100% lines, 99.4% branches | coverage |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | mutants |
 
 ## Status
 
-The whole sign-off run of run 03 passed every check that applies, and the project's own checks passed;
-the verdict line and the report excerpts are in [runs/03_signoff.rst](runs/03_signoff.rst).
-The macro's share of the IR-drop limit is 1.71% of the 2% with ideal supplies at its M9 pins, so the chip
-grid has 0.29% left to its pins ([doc/integration.rst](doc/integration.rst)).
+**Signed off**: the whole sign-off run of run 05 gives SIGNOFF PASS on every check that applies, and the
+project's own checks pass; the verdict line and the report excerpts are in
+[runs/05_signoff.rst](runs/05_signoff.rst).
+The macro's share of the IR-drop limit is 1.72% of the 2% with ideal supplies at its M9 pins, so the chip
+grid has 0.28% left to its pins ([doc/integration.rst](doc/integration.rst)).
 
 Closed:
 - the specification, interface, design review and verification plan (doc/);
