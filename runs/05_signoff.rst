@@ -61,3 +61,8 @@ comparing them.
 DRC ran on the windows that the sign-off command draws, the RAMs are black boxes for DRC and LVS, and
 power and IR drop rest on the RAMs' stated power and typical-only Liberty, so they are estimates.
 The sign-off's RTL comparison rested 1,252 of 30,242 points, in the lane products, on random simulation.
+
+A second ``make signoff`` from a clean clone of commit ``2af8fc1`` rebuilt every stage from synthesis
+and gave the same verdict, with the record check passing against ``runs/signoff.csv``
+(``SIGNOFF PASS osmanthus_mhp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels``);
+the lock check was not applicable there only because that clone had no locked limits beside it.
