@@ -55,7 +55,7 @@ synth: $(NETLIST)
 # layout stages: number, name, script and input
 STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch detail_place \
     cts global_route detail_route eco fill
-VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl
+VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl flow/sdc_views.tcl scripts/scan_chains.py
 CHECK_SCRIPTS := scripts/check_floorplan.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
 
@@ -138,9 +138,28 @@ $(BUILD_DIR)/$(DESIGN)_$(1).lib $(BUILD_DIR)/$(DESIGN)_$(1).spef &: $(STAMPS)/ti
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
+# each mode's constraints with the clock arrivals of the final layout resolved
+VIEW_MODES := func shift
+SDC_VIEWS := $(VIEW_MODES:%=$(BUILD_DIR)/$(DESIGN)_%.sdc)
+
+define sdc_view
+$(STAMPS)/sdc_$(1).sha256: $(FINAL).odb flow/sdc_views.tcl $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk FORCE
+	$$(call write_stamp,$(PNR) $(1))
+
+$(BUILD_DIR)/$(DESIGN)_$(1).sdc $(BUILD_DIR)/$(DESIGN)_$(1)_applied.sdc &: $(STAMPS)/sdc_$(1).sha256
+	$$(call run_logged,IN_DB=$(FINAL).odb VIEW_MODE=$(1) $(PNR) flow/sdc_views.tcl,15_sdc_$(1))
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,$(mode))))
+
+SCAN_LISTING := $(BUILD_DIR)/$(DESIGN).scan
+$(SCAN_LISTING): $(BUILD_DIR)/$(DESIGN).v scripts/scan_chains.py scripts/scan_sim.py
+	$(call run_logged,python3 scripts/scan_chains.py --netlist $< --out $@ --cells $(PLATFORM_DIR)/verilog/stdcell,15_scan)
+
+HANDOFF_VIEWS := $(GDS_FILE) $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).v $(TIMING_VIEWS) $(SDC_VIEWS) $(SCAN_LISTING)
+
 route: $(FINAL_DEF)
 gds: $(GDS_FILE)
-views: $(GDS_FILE) $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).v $(TIMING_VIEWS)
+views: $(HANDOFF_VIEWS)
 
 # testbench in the simulator, outside sign-off
 BENCH_DIR := $(BUILD_DIR)/bench
