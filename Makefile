@@ -55,7 +55,8 @@ synth: $(NETLIST)
 # layout stages: number, name, script and input
 STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch detail_place \
     cts global_route detail_route eco fill
-VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl flow/sdc_views.tcl scripts/scan_chains.py
+VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl flow/sdc_views.tcl flow/read_views.tcl \
+    flow/read_gds.py scripts/scan_chains.py
 CHECK_SCRIPTS := scripts/check_floorplan.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
 
@@ -155,11 +156,26 @@ SCAN_LISTING := $(BUILD_DIR)/$(DESIGN).scan
 $(SCAN_LISTING): $(BUILD_DIR)/$(DESIGN).v scripts/scan_chains.py scripts/scan_sim.py
 	$(call run_logged,python3 scripts/scan_chains.py --netlist $< --out $@ --cells $(PLATFORM_DIR)/verilog/stdcell,15_scan)
 
+# every view read back as it will be read at integration
 HANDOFF_VIEWS := $(GDS_FILE) $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).v $(TIMING_VIEWS) $(SDC_VIEWS) $(SCAN_LISTING)
+VIEWS_READ := $(BUILD_DIR)/views_read
+READ_GDS = klayout -zz -r flow/read_gds.py
+
+$(VIEWS_READ)/macro: $(BUILD_DIR)/$(DESIGN).lef $(TIMING_VIEWS) $(FINAL_DEF) flow/read_views.tcl
+	$(call run_logged,VIEW_PART=macro $(PNR) flow/read_views.tcl,16_read_macro)
+	@mkdir -p $(@D) && touch $@
+
+$(VIEWS_READ)/netlist: $(BUILD_DIR)/$(DESIGN).v $(SDC_VIEWS) $(SCAN_LISTING) flow/read_views.tcl
+	$(call run_logged,VIEW_PART=netlist $(PNR) flow/read_views.tcl,16_read_netlist)
+	@mkdir -p $(@D) && touch $@
+
+$(VIEWS_READ)/gds: $(GDS_FILE) $(FINAL_DEF) flow/read_gds.py
+	$(call run_logged,IN_GDS=$(GDS_FILE) IN_DEF=$(FINAL_DEF) GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(READ_GDS),16_read_gds)
+	@mkdir -p $(@D) && touch $@
 
 route: $(FINAL_DEF)
 gds: $(GDS_FILE)
-views: $(HANDOFF_VIEWS)
+views: $(HANDOFF_VIEWS) $(VIEWS_READ)/macro $(VIEWS_READ)/netlist $(VIEWS_READ)/gds
 
 # testbench in the simulator, outside sign-off
 BENCH_DIR := $(BUILD_DIR)/bench

@@ -1,0 +1,202 @@
+source [file join [file dirname [info script]] config.tcl]
+set part  [env_or VIEW_PART macro]
+set modes {func shift}
+set corners {SS TT FF}
+
+proc fail {message} {
+    puts "VIEW FAIL $message"
+    exit 1
+}
+
+# every warning counts, since a view that half reads is no view
+proc read_quietly {command} {
+    tee -variable log [list uplevel #0 $command]
+    set problems [regexp -all -line -inline {^.*(WARNING|ERROR).*$} $log]
+    if {[llength $problems]} {
+        fail "$command:\n[join [lrange $problems 0 9] \n]"
+    }
+}
+
+proc die_of_def {path} {
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} continue
+        if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} break
+    }
+    close $handle
+    lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($units)} }
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $ram_lefs] {
+    read_lef $lef
+}
+set db  [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+if {$part eq "macro"} {
+    read_quietly [list read_lef $build_dir/$design.lef]
+    set master [$db findMaster $design]
+    if {$master eq "NULL"} {
+        fail "the LEF has no macro $design"
+    }
+
+    # outline and pins against the die of the final layout
+    lassign [die_of_def $build_dir/13_fill.def] die_x0 die_y0 die_x1 die_y1
+    set width  [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    if {abs($width - ($die_x1 - $die_x0)) > 1e-3 || abs($height - ($die_y1 - $die_y0)) > 1e-3} {
+        fail "macro is $width x $height um, the die [expr {$die_x1 - $die_x0}] x [expr {$die_y1 - $die_y0}] um"
+    }
+
+    set pin_shapes {}
+    set lef_pins {}
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+        if {!$supply} {
+            dict set lef_pins $name [string map {INPUT input OUTPUT output INOUT inout} [$mterm getIoType]]
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [[$box getTechLayer] getName]
+                set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lassign $shape x0 y0 x1 y1
+                if {$x0 < 0 || $y0 < 0 || $x1 > [$master getWidth] || $y1 > [$master getHeight]} {
+                    fail "pin $name reaches past the macro"
+                }
+                set north [expr {$y1 == [$master getHeight]}]
+                set west  [expr {$x0 == 0}]
+                if {$supply ? $layer ne "M9" : !(($layer eq "M5" && $north) || ($layer eq "M4" && $west))} {
+                    fail "pin $name has a shape on $layer at [join $shape]"
+                }
+                dict lappend pin_shapes $layer $shape
+            }
+        }
+    }
+    foreach supply {VDD VSS} {
+        if {[$master findMTerm $supply] eq "NULL"} {
+            fail "no $supply pin"
+        }
+    }
+
+    # the cover takes every layer up to M7 and leaves each pin shape free
+    set area {}
+    foreach box [$master getObstructions] {
+        set layer [[$box getTechLayer] getName]
+        dict incr area $layer [expr {[$box dx] * [$box dy]}]
+        if {![dict exists $pin_shapes $layer]} continue
+        foreach shape [dict get $pin_shapes $layer] {
+            lassign $shape x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                fail "an obstruction on $layer covers a pin at [join $shape]"
+            }
+        }
+    }
+    set die_area [expr {[$master getWidth] * [$master getHeight]}]
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        set covered [expr {[dict exists $area $layer] ? [dict get $area $layer] / double($die_area) : 0}]
+        if {$covered < 0.99} {
+            fail "obstructions cover [format %.1f [expr {100 * $covered}]]% of $layer"
+        }
+    }
+    puts "VIEW PASS LEF: [format %.3f $width] x [format %.3f $height] um, [dict size $lef_pins] signal pins"
+
+    # each corner's Liberty beside the kit's, on a top that holds the macro
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] {
+            read_liberty -corner $corner $lib
+        }
+        read_quietly [list read_liberty -corner $corner $build_dir/${design}_$corner.lib]
+    }
+    set top $build_dir/views_top.v
+    set handle [open $top w]
+    puts $handle "module views_top ();\n  $design u_block ();\nendmodule"
+    close $handle
+    read_verilog $top
+    link_design views_top
+
+    foreach corner $corners {
+        set cell [get_lib_cells -quiet ${design}_$corner/$design]
+        if {![llength $cell]} {
+            fail "no cell $design in the $corner Liberty"
+        }
+        set lib_pins {}
+        foreach pin [get_lib_pins -of_objects $cell] {
+            dict set lib_pins [get_name $pin] [get_property $pin direction]
+        }
+        if {[lsort -stride 2 $lib_pins] ne [lsort -stride 2 $lef_pins]} {
+            fail "the $corner Liberty and the LEF differ in their signal pins or directions"
+        }
+    }
+    set arcs [llength [get_timing_edges -from [get_pins u_block/clk_core]]]
+    if {!$arcs} {
+        fail "no timing arcs from clk_core"
+    }
+    puts "VIEW PASS Liberty: [join $corners {, }] beside the kit's, $arcs arcs from clk_core"
+    exit 0
+}
+
+# the netlist on the kit's views, each mode's constraints on it
+read_liberty [corner_libraries SS]
+read_quietly [list read_verilog $build_dir/$design.v]
+link_design $design
+puts "VIEW PASS netlist: [llength [get_cells *]] instances linked"
+
+foreach mode $modes {
+    set sdc $build_dir/${design}_$mode.sdc
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    if {[regexp -line {^.*(\msource\M|/opt/|at_mean_arrival).*$} $text line]} {
+        fail "$sdc depends on another file: $line"
+    }
+    link_design $design
+    read_quietly [list read_sdc $sdc]
+
+    # The file must set what the signed-off constraints set on the layout. That session had
+    # every corner's libraries, so a library name and a repeated line there are no difference.
+    set written $build_dir/${design}_${mode}_read.sdc
+    write_sdc -no_timestamp $written
+    foreach path [list $written $build_dir/${design}_${mode}_applied.sdc] {
+        set handle [open $path]
+        set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*(#|$)}]
+        lappend applied [lsort -unique [regsub -all {\-library \S+ } $lines ""]]
+        close $handle
+    }
+    if {[lindex $applied 0] ne [lindex $applied 1]} {
+        fail "$sdc sets other constraints than the signed-off ones ($written)"
+    }
+    set applied {}
+    puts "VIEW PASS SDC $mode: [regexp -all -line {^\s*set_(false_path|max_delay|case_analysis)} $text] exceptions"
+}
+
+# scan listing against the netlist
+set handle [open $build_dir/$design.scan]
+set chains 0
+set seen {}
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line]} continue
+    if {[lindex $line 0] eq "chain"} {
+        incr chains
+        foreach port [lrange $line 2 3] {
+            if {![llength [get_ports -quiet $port]]} {
+                fail "chain [lindex $line 1] names no port $port"
+            }
+        }
+        continue
+    }
+    set flop [lindex $line 1]
+    set cell [get_cells -quiet $flop]
+    if {![llength $cell] || ![string match SDF* [get_name [get_property $cell liberty_cell]]] || [dict exists $seen $flop]} {
+        fail "scan listing: $flop is no scan flop of the netlist, or listed twice"
+    }
+    dict set seen $flop 1
+}
+close $handle
+set scan_flops [llength [get_cells -filter "ref_name =~ SDF*"]]
+if {$chains != 17 || [dict size $seen] != $scan_flops} {
+    fail "scan listing has $chains chains and [dict size $seen] flops, the netlist $scan_flops scan flops"
+}
+puts "VIEW PASS scan: $chains chains, $scan_flops flops"
