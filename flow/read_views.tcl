@@ -10,7 +10,9 @@ proc fail {message} {
 
 # every warning counts, since a view that half reads is no view
 proc read_quietly {command} {
-    tee -variable log [list uplevel #0 $command]
+    if {[catch {tee -variable log [list uplevel #0 $command]} error]} {
+        fail "$command: $error"
+    }
     set problems [regexp -all -line -inline {^.*(WARNING|ERROR).*$} $log]
     if {[llength $problems]} {
         fail "$command:\n[join [lrange $problems 0 9] \n]"
