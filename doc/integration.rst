@@ -3,71 +3,310 @@ Osmanthus-MHP integration
 ===========================
 
 Osmanthus-MHP is delivered as one ASAP7 hard macro, ``osmanthus_mhp``, with six RAM macros inside it.
-It abuts the motion-compensation and reconstruction partition on its north edge and takes its register
-port, scan, clocks and resets on its west edge.
+It abuts the motion-compensation and reconstruction partition on its north edge, which carries every
+stream port, and takes its AHB-Lite register port, scan, clocks and resets on its west edge.
+It is supplied through its M9 straps.
+
+Release 1.0 is the layout of run 05, whose whole sign-off run passed at SS, TT and FF in the functional
+and scan-shift modes (the run records, run 05).
+Every figure below is taken from that run.
+Power and IR drop rest on the RAMs' typical-only Liberty and their stated power, so they are estimates.
+
+.. list-table:: Release figures (run 05)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die, equal to the core
+     - 211.842 x 106.380 um
+   * - placed cells, cell area
+     - 47,423, 7,650 um2
+   * - setup slack, functional mode
+     - +41.4 ps SS, +190 ps TT, +250 ps FF
+   * - hold slack, both modes
+     - +21.5 ps SS, +14.1 ps TT, +7.0 ps FF
+   * - clock skew, registers on port paths
+     - 19.2 ps, 10.1 ps from their mean
+   * - workload power at TT (estimate)
+     - 63.9 mW, of which 43.6 mW in the six RAMs
+   * - static IR drop of the macro (estimate)
+     - 1.72% on VDD, 1.52% on VSS
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - ports
+     - count
+   * - north, M5
+     - ``hyp_*``, ``reftpl_*``, ``rectpl_*``, ``desc_*``, ``pred_*``
+     - 530
+   * - west, M4
+     - ``ahb_*``, ``scan_in[16:0]``, ``scan_out[16:0]``, ``scan_en``, ``test_mode``, ``clk_core``,
+       ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``
+     - 153
+   * - top, M9
+     - ``VDD``, ``VSS``
+     - 2
+
+Each signal pin is 0.5 um long and touches the die edge, so the neighbor's pins meet them by abutment.
+The north pins are spread over the free tracks of each lane's column, lane 0 at the west end.
 
 Pin order
-=========
+---------
 
-The north-edge pin order is written by ``scripts/pin_order.py`` into ``pins/osmanthus_mhp.pins`` from
-the port list of the top level.
-That file is the one handed to the owner of the neighboring partition, who places the matching pins
-of the motion-compensation and reconstruction partition in the same order.
-The order is fixed at the RTL freeze.
-The spacing of the lane pins follows the lane columns and may change with the floorplan, but the order
-does not.
+The north-edge order is written by ``scripts/pin_order.py`` from the port list of the top module into
+``pins/osmanthus_mhp.pins``, one line a pin with its edge and group, the north edge listed west to east
+and the west edge north to south.
+That file is handed to the owner of the neighboring partition at the RTL freeze, who places the matching
+pins in the same order.
+The order was fixed at the freeze and has not changed since.
+The spacing of the lane pins follows the lane columns and can change with the floorplan, but the order
+cannot.
+
+Power
+=====
+
+``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide, each net every 10.8 um with 1 um between neighbors,
+running the full height of the die.
+Below them the macro has an M8 and M9 mesh at the same pitch, M7 straps every 10.8 um, M5 and M6
+straps every 5.4 um and M1 and M2 rails on the rows.
+The chip grid must join every M9 strap.
+
+The static IR-drop limit of 2% of the supply is shared between the chip grid and the macro, since their
+drops add.
+The macro's share was measured with ideal supplies at its M9 pins, at the workload power with 3.5 mW on
+each 256x128 RAM and 1.5 mW on each 128x64 RAM.
+
+.. list-table:: IR-drop split (estimate)
+   :header-rows: 1
+
+   * - rail
+     - macro, measured
+     - chip grid up to the M9 pins
+   * - VDD
+     - 1.72%
+     - 0.28%
+   * - VSS
+     - 1.52%
+     - 0.48%
+
+Clocks
+======
+
+The two clocks are asynchronous to each other, and each has its own tree inside the macro.
+The port budgets of the constraints count from the mean clock arrival at the macro's registers, so the
+neighbor's 340 ps and 420 ps input budgets and 340 ps output budget are measured from the clock as it
+reaches the registers, that is from the pin arrival plus the insertion delay below.
+They assume that the registers on port paths lie within 30 ps of that mean at every corner.
+
+.. list-table:: Clock insertion delay, mean arrival at the registers (run 05)
+   :header-rows: 1
+
+   * - clock
+     - period, functional
+     - period, shift
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 841.75 ps
+     - 10 ns
+     - 254 ps
+     - 190 ps
+     - 153 ps
+   * - ``clk_fabric``
+     - 2.5 ns
+     - 10 ns
+     - 83 ps
+     - 60 ps
+     - 47 ps
+
+These arrivals include a ``BUFx2`` driving the clock pin, as the constraints set it.
+The Liberty views give the insertion delay without that driver, as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin against the slew at the pin, so a chip-level tree can be
+balanced to them directly.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins.
+Each passes a two-stage synchronizer of its own clock, so it takes effect at the second rising edge after
+the pin falls and is released at the second rising edge after it rises.
+Either may be asserted and released at any time, alone or together and in either order, for at least
+its minimum length (the specification, section "Resets").
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - alone, it
+   * - ``rst_core_n``
+     - 16 clk_core cycles (13.5 ns)
+     - clears the datapath, every queue, the core registers and the core side of the register bridge,
+       holds every ready output and ``pred_valid`` low, and has the AHB slave answer every transfer
+       with ERROR; the neighbor restarts its streams with a new descriptor
+   * - ``rst_fabric_n``
+     - 4 clk_fabric cycles (10 ns)
+     - clears the AHB slave and drops its request to the core, while the core keeps its registers and
+       carries out once a request that it has already seen
+
+Test
+====
+
+Every register but the synchronizer stages is a scan flop with a synchronous reset.
+``scan_en`` high selects shift, and ``test_mode`` high bypasses the reset synchronizers and enables every
+clock gate, so that the scan clocks and reset pins control every scan flop directly.
+Both must be held low in functional operation.
+Shift runs at 100 MHz on both clocks.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - data at ``scan_out``
+   * - 0
+     - ``clk_core``
+     - 601
+     - inverted
+   * - 1 to 15
+     - ``clk_core``
+     - 602 each
+     - not inverted
+   * - 16
+     - ``clk_fabric``
+     - 120
+     - not inverted
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+ASAP7 scan flops have an inverting output, so the data held in each flop alternates in polarity along a
+chain, and the scan listing gives the polarity of every flop.
+
+Timing exceptions
+=================
+
+Both modes set 5% on-chip variation on cells and nets, and 10% on the RAMs, which have a typical view
+only.
+The exceptions below are all that the constraints set, and each stands in the SDC with its reason beside
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``test_mode`` and ``scan_en`` held at 0
+     - func
+     - scan shift and the test bypasses are off, and the scan flops capture their functional data
+   * - ``test_mode`` and ``scan_en`` held at 1
+     - shift
+     - test mode bypasses the reset synchronizers and opens every clock gate, and every scan flop takes
+       its scan input
+   * - ``set_max_delay 841.75 -ignore_clock_latency`` from ``rst_core_n`` and ``rst_fabric_n``
+     - func
+     - the reset pins are asynchronous and reach only the first stages of their synchronizers
+   * - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_fabric_n``
+     - func
+     - a synchronizer input has no hold relation to its clock
+   * - ``set_max_delay 841.75 -ignore_clock_latency`` from clk_fabric to clk_core
+     - func, shift
+     - the request synchronizer and the held address and write data, which are stable while the core
+       captures them
+   * - ``set_max_delay 841.75 -ignore_clock_latency`` from clk_core to clk_fabric
+     - func, shift
+     - the acknowledge and reset-state synchronizers and the held read data
+   * - ``set_false_path -hold`` between the two clocks, both ways
+     - func, shift
+     - the clocks are asynchronous, so the crossing has no hold relation
+
+Slice placement
+===============
+
+Each lane's datapath registers are placed by script before global placement, in bit order, in a column
+under that lane's pins, and held fixed.
+``scripts/slice_sites.py`` gives every register its site from the floorplan's lane columns, and
+``flow/slice_place.tcl`` collects the registers, runs it and places them.
+``make slice`` reruns that stage on the scan-swapped floorplan, and ``make route`` carries the layout on
+to the final database.
+``make final-floorplan`` then checks that every register lies in its lane's column and within 2 um of its
+site (run 05: 5,584 registers, all on their sites).
 
 Hand-off views
 ==============
+
+``make views`` writes every view from the final database, ``build/osmanthus_mhp/13_fill.odb`` and its
+DEF, into ``build/osmanthus_mhp``, and reads each one back as integration will read it.
+The target fails if a view does not read or breaks its check.
+``make gds`` writes the GDS alone.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - make target
      - file
+     - made by
+     - read back with
    * - GDS
-     - ``make views``
-     - ``build/osmanthus_mhp/osmanthus_mhp.gds``
+     - ``osmanthus_mhp.gds``
+     - the layout viewer, merging the filled DEF with the kit's cell layouts through the platform's
+       technology file and layer map (``flow/gds.py``); the RAMs have no drawn layout
+     - the layout viewer: one top cell, the platform's layers only, a label on every port and every shape
+       inside the die
    * - LEF
-     - ``make views``
-     - ``build/osmanthus_mhp/osmanthus_mhp.lef``
-   * - Liberty, one file for each corner
-     - ``make views``
-     - ``build/osmanthus_mhp/osmanthus_mhp_<corner>.lib``
+     - ``osmanthus_mhp.lef``
+     - the die as its size, the signal pins on M5 and M4, ``VDD`` and ``VSS`` as the M9 straps, and
+       obstructions over M1 to M8 with a hole one spacing wide around each pin (``flow/abstract.tcl``)
+     - the place-and-route tool with the kit's technology, cell and RAM LEFs
    * - netlist
-     - ``make views``
-     - ``build/osmanthus_mhp/osmanthus_mhp.v``
+     - ``osmanthus_mhp.v``
+     - the final netlist with scan chains, clock trees and taps, without fill cells
+       (``flow/abstract.tcl``)
+     - linked against the kit's LEF and Liberty
+   * - Liberty
+     - ``osmanthus_mhp_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - one timing session per corner on the extracted layout with propagated clocks, from the functional
+       constraints without their input drivers (``flow/timing_views.tcl``)
+     - beside the kit's Liberty of the same corner, on a top that holds the macro, with its pins
+       compared to the LEF's
    * - SPEF
-     - ``make views``
-     - ``build/osmanthus_mhp/osmanthus_mhp_<corner>.spef``
+     - ``osmanthus_mhp_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted in the same session as each Liberty view; the kit has one set of extraction rules, so
+       the three agree
+     - read into that session before the Liberty view is written
    * - SDC
-     - none
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``osmanthus_mhp_func.sdc``, ``osmanthus_mhp_shift.sdc``
+     - the signed-off constraints evaluated on the final layout with the SS, TT and FF libraries, and
+       written with every list and clock reference resolved and the comments kept (``flow/sdc_views.tcl``)
+     - on the linked netlist with every warning counted, then compared with the constraints that the
+       signed-off files set on the layout
+   * - scan listing
+     - ``osmanthus_mhp.scan``
+     - traced from the final netlist (``scripts/scan_chains.py``): each chain's ports, clock, length and
+       inversion, then every flop in shift order with its polarity
+     - against the linked netlist's scan flops
    * - pin order
-     - ``make pins``
      - ``pins/osmanthus_mhp.pins``
+     - ``scripts/pin_order.py`` from the RTL's port list
+     - the floorplan, which places the pins from it
    * - slice placement script
-     - none
-     - ``scripts/slice_sites.py`` and ``flow/slice_place.tcl``
+     - ``scripts/slice_sites.py``, ``flow/slice_place.tcl``
+     - in the repository
+     - the floorplan check
 
-Clocks and resets
-=================
+The port budgets in the SDC files name a reference register, the one nearest the mean clock arrival at
+all three corners (``clk_core``: ``u_solver.o1_scale[0]$_DFF_P_``, ``clk_fabric``:
+``u_ahb.port_wdata[22]$_DFF_P_`` in run 05).
+They read in any SDC reader without files of the sign-off installation.
+The Liberty views leave out the exceptions between the two clocks, which lie inside the macro, so their
+internal checks can only be tighter than sign-off's.
 
-``clk_core`` and ``clk_fabric`` are asynchronous to each other and each is balanced inside the macro.
-Port budgets count from the mean clock arrival at the port registers, so the chip-level clock tree must
-deliver ``clk_core`` to the macro pin with the insertion delay that the macro's Liberty view reports.
-``rst_core_n`` and ``rst_fabric_n`` may be asserted and released at any time, each for at least its
-minimum length (the specification, section "Resets").
-``test_mode`` and ``scan_en`` must be held low in functional operation.
-
-Power
-=====
-
-The macro's power pins are its M9 straps (``VDD`` and ``VSS``), 1.6 um wide every 10.8 um.
-The static IR drop limit of 2% of the supply is shared between the chip grid and the macro grid, since
-their drops add.
-With ideal supplies at its M9 pins the macro drops 1.72% on VDD and 1.52% on VSS at the workload's power
-of 64 mW, with 3.5 mW on each 256x128 RAM and 1.5 mW on each 128x64 RAM, so the chip grid must deliver
-the supply to the M9 pins within 0.28% of the supply.
-The M9 straps reach about 0.55 um past the die's north edge, which the chip floorplan must allow for.
+On the layout of run 05 the GDS check fails.
+The M1 and M2 rails and the straps at the die edges, their vias, and the kit's cells in the first and
+last rows reach 5 to 23 nm past the die, and must be kept inside it before the GDS is handed over.
