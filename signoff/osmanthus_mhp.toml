@@ -86,3 +86,11 @@ name = "moved_slice_register"
 build = "python3 tests/faults/move_slice_register.py build/osmanthus_mhp/13_fill.def"
 command = "make final-floorplan"
 says = "FAIL slice placement"
+
+# a damaged hand-off view stops make views at its read-back
+[[fault]]
+name = "truncated_liberty_view"
+build = "make build/osmanthus_mhp/osmanthus_mhp_TT.lib -o build/osmanthus_mhp/13_fill.odb -o build/osmanthus_mhp/13_fill.def && sed -i '2000,$d' build/osmanthus_mhp/osmanthus_mhp_TT.lib"
+command = "make build/osmanthus_mhp/views_read/macro -o build/osmanthus_mhp/13_fill.odb -o build/osmanthus_mhp/13_fill.def"
+says = "VIEW FAIL read_liberty"
+needs = ["build/osmanthus_mhp/13_fill.odb", "build/osmanthus_mhp/13_fill.def"]
