@@ -251,6 +251,9 @@ reconstructed template beat to the edge that loads both lists' scale and offset 
 every lane.
 It is at most 24 cycles.
 ``LATENCY`` reports the last and the largest value.
+A LIC block whose first beat waits only for its parameters is issued at the first edge after the shadow
+load, and every lane loads its active set at the second, as that beat enters the lanes.
+A beat that enters the lanes while the output queue is empty raises ``pred_valid`` nine edges later.
 
 .. list-table:: Latency budget
    :header-rows: 1
@@ -312,6 +315,9 @@ The two clocks are asynchronous.
 Register accesses cross through a four-phase request and acknowledge handshake, each direction through a
 two-stage synchronizer, with the address, write data and read data held in registers that take no reset
 and load only when a new request is raised.
+The fabric side's read data register, which drives ``ahb_hrdata``, loads only at the edge at which the
+acknowledge of an open request is seen, which is the edge at which ``ahb_hreadyout`` rises to end the
+transfer, so ``ahb_hrdata`` changes at no other edge.
 
 Resets
 ======
@@ -322,6 +328,11 @@ synchronized reset is applied synchronously to every register of the domain.
 A reset therefore takes effect at the second rising edge of its clock after the pin falls and is released
 at the second rising edge after the pin rises.
 Clock gates are enabled while their domain is in reset, so gated registers are reset too.
+From the first edge at which the registers take the synchronized reset, every pipeline valid is low,
+and after the release it stays low until a stream transfer enters the domain.
+Outside a reset a clock gate is open only in a cycle in which its registers load: an input port register
+in every cycle in which its ready output is high, any other register when a valid beat, word or
+parameter set is written into it.
 Every ready output, ``pred_valid`` and ``ahb_hreadyout`` come from registers, and each ready output and
 ``pred_valid`` is also gated by the synchronized reset, so it is low in every cycle in which the domain is
 in reset, starting with the first cycle of the reset.
