@@ -67,8 +67,9 @@
       "+test=malformed",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=reset_min",
-      "+test=regs"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=regs",
+      "+test=latency"
     ],
     "timescale": "1ns/1ps"
   },

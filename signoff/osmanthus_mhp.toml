@@ -70,6 +70,14 @@ patch = "tests/faults/template_latency_long.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/lane_load_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bridge_rdata_load.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/ahb_hreadyout_reset.patch"
 command = "make reset-sim"
 says = "unknown control output: ahb_hreadyout"

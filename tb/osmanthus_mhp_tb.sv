@@ -33,6 +33,8 @@ module osmanthus_mhp_tb;
   localparam int LATENCY_LIMIT = 24;
   localparam int HYP_QUEUE_DEPTH = 4;
   localparam int FILL_HOLD_CYCLES = 40;
+  localparam int SHADOW_TO_ACTIVE = 2;
+  localparam int LANES_TO_OUTPUT = 9;
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
@@ -188,6 +190,12 @@ module osmanthus_mhp_tb;
   int fill_count = 0;
   int fill_wait = 0;
   logic fill_gaps = 1'b1;
+
+  // template latency at the ports
+  logic latency_paced = 1'b0;
+  logic latency_pending = 1'b0;
+  int latency_block = -1;
+  int latency_edges = 0;
 
   // figures and expected register contents
   int hyp_accepted = 0;
@@ -353,6 +361,9 @@ module osmanthus_mhp_tb;
       rec_beat++;
       if (rec_beat == template_beats(rec_block)) begin
         rec_done_cycle[rec_block] = core_cycle;
+        if (latency_measured(rec_block)) begin
+          latency_block = rec_block;
+        end
         rec_block++;
         rec_beat = 0;
       end
@@ -433,8 +444,23 @@ module osmanthus_mhp_tb;
     idle_cycles = 0;
   endfunction
 
+  // In the latency run the last reconstructed beat of a LIC block without extra hypotheses waits
+  // until nothing but its parameters can hold the block's first issue: every earlier prediction is
+  // out, a hypothesis of the block is queued and the last comparison is done.
+  function automatic logic latency_measured(int block);
+    return latency_paced && block_mem[block][15:14] == 2'd0;
+  endfunction
+
+  function automatic logic latency_clear(int block);
+    return pred_block == block && !pred_valid && (hyp_block > block || hyp_beat > 0) && latency_block < 0
+           && !latency_pending;
+  endfunction
+
   function automatic logic rec_allowed(int block);
     logic [7:0] flags = block_flags(block);
+    if (latency_measured(block) && rec_beat == template_beats(block) - 1 && !latency_clear(block)) begin
+      return 1'b0;
+    end
     if (rec_beat != 0) begin
       return 1'b1;
     end
@@ -529,6 +555,10 @@ module osmanthus_mhp_tb;
     int index;
     if (pred_held && (!pred_valid || pred_data !== pred_held_data)) begin
       fail("pred_valid fell or pred_data changed before the transfer");
+    end
+    if (pred_valid && !pred_held && pred_beat == 0 && pred_block == latency_block && !latency_pending) begin
+      latency_edges = core_cycle - rec_done_cycle[pred_block];
+      latency_pending = 1'b1;
     end
     pred_held = pred_valid && !pred_ready;
     pred_held_data = pred_data;
@@ -734,10 +764,23 @@ module osmanthus_mhp_tb;
     return traffic_state;
   endfunction
 
+  logic [31:0] hrdata_before = '0;
+  logic hreadyout_before = 1'b1;
+  logic hrdata_seen = 1'b0;
+
   always @(negedge clk_fabric) begin
     if (fabric_sync2 && fabric_in_reset && (!ahb_hreadyout || ahb_hresp)) begin
       fail($sformatf("fabric in reset with ahb_hreadyout %b and ahb_hresp %b", ahb_hreadyout, ahb_hresp));
     end
+
+    // read data change only with the edge that ends a transfer's wait states
+    if (hrdata_seen && ahb_hrdata !== hrdata_before && !(ahb_hreadyout && !hreadyout_before)) begin
+      fail($sformatf("ahb_hrdata changed from %h to %h with ahb_hreadyout %b after %b", hrdata_before, ahb_hrdata,
+                     ahb_hreadyout, hreadyout_before));
+    end
+    hrdata_before = ahb_hrdata;
+    hreadyout_before = ahb_hreadyout;
+    hrdata_seen = 1'b1;
 
     if (fabric_in_reset && !rst_fabric_n && !ahb_busy) begin
       logic [31:0] pick = traffic_random();
@@ -987,6 +1030,49 @@ module osmanthus_mhp_tb;
     end_checks();
   endtask
 
+  // The first beat of each LIC block meets an empty output queue, so pred_valid rises a fixed number
+  // of edges after the shadow load, and the first beat, checked bit for bit, shows that every lane
+  // took both lists' new scale and offset.
+  task automatic test_latency();
+    int blocks = 0;
+    int largest = 0;
+    load_case("random2");
+    desc_gap_rate = 200;
+    rec_gap_rate = 150;
+    hyp_gap_rate = 150;
+    pred_stall_rate = 150;
+    latency_paced = 1'b1;
+    power_up(20 * 2.0 * core_half_ns, 25.0);
+    fork
+      wait_done();
+      while (pred_block < num_blocks) begin
+        @(negedge clk_core);
+        if (latency_pending) begin
+          logic [31:0] data;
+          int latency = latency_edges - LANES_TO_OUTPUT - SHADOW_TO_ACTIVE;
+          reg_read(REG_LATENCY, data);
+          if (latency > LATENCY_LIMIT) begin
+            fail($sformatf("block %0d: template latency %0d at the ports, limit %0d", latency_block, latency,
+                           LATENCY_LIMIT));
+          end
+          if (int'(data[7:0]) != latency) begin
+            fail($sformatf("block %0d: template latency %0d at the ports, LATENCY.LAST reads %0d", latency_block, latency,
+                           data[7:0]));
+          end
+          blocks++;
+          largest = latency > largest ? latency : largest;
+          latency_block = -1;
+          latency_pending = 1'b0;
+        end
+      end
+    join
+    $display("template latency at the ports: %0d LIC blocks, largest %0d cycles", blocks, largest);
+    if (blocks < 10) begin
+      fail($sformatf("only %0d LIC blocks were measured", blocks));
+    end
+    end_checks();
+  endtask
+
   task automatic test_malformed();
     load_case("malformed");
     rec_gap_rate = 100;
@@ -1082,8 +1168,8 @@ module osmanthus_mhp_tb;
     end
   endtask
 
-  // rst_core_n at its minimum length falls in each core cycle of one register write
-  task automatic core_reset_sweep(int cycles_limit, logic together);
+  // rst_core_n at its minimum length falls in each core cycle of one register write or read
+  task automatic core_reset_sweep(int cycles_limit, logic write, logic together);
     logic [31:0] data;
     int result;
     int cycles;
@@ -1092,9 +1178,12 @@ module osmanthus_mhp_tb;
       logic [31:0] after;
       int first_result;
       int resets_before = core_resets;
+      if (!write) begin
+        reg_write(REG_SCRATCH, value);
+      end
       @(negedge clk_fabric);
       fork
-        ahb_transfer(1'b1, REG_SCRATCH, value, 3'd2, 1'b0, data, result, cycles);
+        ahb_transfer(write, REG_SCRATCH, value, 3'd2, 1'b0, data, result, cycles);
         begin
           repeat (step) @(negedge clk_core);
           #(fraction() * 2.0 * core_half_ns);
@@ -1110,7 +1199,11 @@ module osmanthus_mhp_tb;
           join
         end
       join
+      if (!write && result == OKAY && data !== value) begin
+        fail($sformatf("SCRATCH read %h in a core reset in cycle %0d of the read, written %h", data, step, value));
+      end
       wait_core_release(resets_before);
+
       // the first access may still see the reset, later ones complete
       ahb_transfer(1'b0, REG_SCRATCH, '0, 3'd2, 1'b0, after, first_result, cycles);
       fabric_cycles(4);
@@ -1118,9 +1211,9 @@ module osmanthus_mhp_tb;
       if (first_result == OKAY && after !== data) begin
         fail($sformatf("SCRATCH reads %h and then %h", after, data));
       end
-      if (data !== 32'h0 && !(result == OKAY && data === value)) begin
-        fail($sformatf("SCRATCH reads %h after a core reset in cycle %0d of a write of %h with response %0d", data,
-                       step, value, result));
+      if (data !== 32'h0 && !(write && result == OKAY && data === value)) begin
+        fail($sformatf("SCRATCH reads %h after a core reset in cycle %0d of a %s of %h with response %0d", data,
+                       step, write ? "write" : "read", value, result));
       end
       reg_write(REG_SCRATCH, 32'h0);
     end
@@ -1198,8 +1291,10 @@ module osmanthus_mhp_tb;
     $display("a register write takes %0d fabric cycles", length);
     fabric_reset_sweep(1'b1, fabric_min_reset_ns, length + 3);
     fabric_reset_sweep(1'b0, fabric_min_reset_ns, length + 3);
-    core_reset_sweep(3 * length + 6, 1'b0);
-    core_reset_sweep(3 * length + 6, 1'b1);
+    core_reset_sweep(3 * length + 6, 1'b1, 1'b0);
+    core_reset_sweep(3 * length + 6, 1'b0, 1'b0);
+    core_reset_sweep(3 * length + 6, 1'b1, 1'b1);
+    core_reset_sweep(3 * length + 6, 1'b0, 1'b1);
     end_checks();
   endtask
 
@@ -1410,6 +1505,7 @@ module osmanthus_mhp_tb;
       "fabric_reset": test_fabric_reset();
       "reset_min": test_reset_min();
       "regs": test_regs();
+      "latency": test_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
