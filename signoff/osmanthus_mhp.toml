@@ -78,6 +78,31 @@ patch = "tests/faults/bridge_rdata_load.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/lane_product_valid_set.patch"
+command = "make reset-sim"
+says = "enable 1 after the reset with no transfer"
+
+[[fault]]
+patch = "tests/faults/lane_sample_valid_reset.patch"
+command = "make reset-sim"
+says = "enable x after the reset with no transfer"
+
+[[fault]]
+patch = "tests/faults/lane_sample_gate_open.patch"
+command = "make reset-sim"
+says = "open with nothing to load"
+
+[[fault]]
+patch = "tests/faults/blend_read_gate_reset.patch"
+command = "make reset-sim"
+says = "closed while its domain is in reset"
+
+[[fault]]
+patch = "tests/faults/blend_read_capture_load.patch"
+command = "make reset-sim"
+says = "enable 1 after the reset with no transfer"
+
+[[fault]]
 patch = "tests/faults/ahb_hreadyout_reset.patch"
 command = "make reset-sim"
 says = "unknown control output: ahb_hreadyout"
