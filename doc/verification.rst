@@ -36,14 +36,80 @@ Testbench runs
    * - ``test=fabric_reset``
      - the fabric reset in each cycle of a register write and read
    * - ``test=reset_min``
-     - both resets at their minimum length, alone and together
+     - both resets at their minimum length from a random start, alone and together in mid-traffic, and in
+       each cycle of a register write and read
    * - ``test=regs``
      - every register over AHB
+   * - ``test=latency``
+     - the template latency at the ports, compared with the limit and with ``LATENCY.LAST``
 
 Every run reads ``LATENCY`` at its end and fails when the template latency exceeded 24 cycles, and every
-run checks that no transfer completes on any port while the core is in reset.
+run checks that no transfer completes on any port while the core is in reset and that ``ahb_hrdata``
+changes only at an edge at which ``ahb_hreadyout`` rises.
 The RTL holds assertions that each template accumulator adds its addend in one cycle and that no buffer
 RAM is read and written in one cycle.
+
+The run ``test=latency`` measures the template latency without the ``LATENCY`` register.
+It holds the last reconstructed beat of each LIC block without extra hypotheses until every earlier
+prediction has been transferred and a hypothesis beat of the block is queued, so that only the
+parameters hold the block's first beat.
+That beat is issued at the first edge after the shadow load, every lane loads its active set at the
+second, and ``pred_valid`` rises nine edges later (Osmanthus-MHP specification, section Template
+latency).
+The template latency is therefore the number of edges from the transfer of the last reconstructed beat
+to the rise of ``pred_valid``, less 11.
+The run compares it for each of the 15 such blocks of its case with the limit and with ``LATENCY.LAST``,
+read before the next block's last beat is sent.
+The first beat is checked bit for bit, and both bi-prediction weights are nonzero at every weight index,
+so a lane that had kept an old scale or offset of either list would show in the beat, unless the old
+and the new value happen to be equal.
+
+Resets
+======
+
+The requirements ask for each reset alone in mid-traffic with an access in the first cycle after it
+ends, and for both resets at their minimum length, alone and together, from a random start and in each
+cycle of a transfer between the clocks, with the minimum lengths of the Osmanthus-MHP specification,
+section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - covered by
+   * - core reset alone in mid-traffic
+     - ``test=core_reset``, up to six resets of 16 to 60 cycles at random times within a cycle with every
+       stream and backpressure running; ``test=reset_min``, at the minimum length
+   * - fabric reset alone in mid-traffic
+     - ``test=fabric_reset`` and ``test=reset_min``, each inside a register transfer while the streams run
+   * - access in the first cycle after the core reset
+     - ``test=core_reset`` and ``test=reset_min``: a descriptor is offered in the first clk_core cycle
+       after the release, where the ready outputs are checked, and a register write starts in the first
+       clk_fabric cycle
+   * - access in the first cycle after the fabric reset
+     - ``test=fabric_reset`` and ``test=reset_min``: a register read starts in the first clk_fabric cycle
+       after the release
+   * - both at their minimum length, alone
+     - ``test=reset_min``; the four-state reset simulation
+   * - both at their minimum length, together
+     - ``test=reset_min``, at power-up, in mid-traffic and in every cycle of a register write and read;
+       the four-state reset simulation, released apart
+   * - from a random start
+     - ``test=reset_min``, from random register and memory contents (seed 7); the four-state reset
+       simulation, from an unknown start; the sign-off command's gate-level runs, every run on both
+       netlists from three random starts and from all ones
+   * - fabric reset in each cycle of a transfer
+     - ``test=reset_min`` at the minimum length and ``test=fabric_reset`` at up to two cycles more, in
+       each clk_fabric cycle of a register write and of a read and three cycles beyond
+   * - core reset in each cycle of a transfer
+     - ``test=reset_min``, at the minimum length in each clk_core cycle of a register write and of a read,
+       alone and with the fabric reset
+
+A random start is given to the RTL only in ``test=reset_min``, where both resets are applied together.
+A reset of one domain alone from a random start is not run, because the other domain's state is then
+undefined.
+The rules on pipeline valids and clock gates around a reset are checked on internal registers in the
+four-state reset simulation, which carries no stream traffic, and in mid-traffic only through the ports.
 
 Own checks
 ==========
@@ -58,9 +124,12 @@ Own checks
      - ``scan-sim``
      - a netlist with one chain's scan input crossed to another chain
    * - no control output unknown after each reset at its minimum length, four-state, from an unknown
-       start
+       start; every clock gate open in each cycle of the core reset, and after it, with no transfer,
+       closed with its enable low, except the gates of the input port registers
      - ``reset-sim``
-     - an AHB slave whose ``hreadyout`` register has no reset
+     - an AHB slave whose ``hreadyout`` register has no reset; lane stage valids that reset to 1 or lose
+       their reset; a lane gate that is always open; a blend read gate that is closed in reset or opens in
+       every cycle
    * - SLVT share, outline and starting utilization, template latency
      - ``targets``
      - an all-SLVT netlist, a tall outline, a larger die, a 25-cycle latency
@@ -70,35 +139,42 @@ Own checks
 
 The faults are listed in the sign-off configuration and planted by the sign-off command in a copy of the
 project.
+The testbench itself is shown to fail on a ``LATENCY`` count that starts nine cycles late, on lanes that
+load their shadow sets nine cycles late while ``LATENCY`` counts to the old load, and on a bridge read
+data register that loads in every cycle.
 
 Mutants
 =======
 
-The mutant check catches 28 of the 30 drawn mutants and 16 of the 20 drawn in control logic, against bars
-of 26 and 14.
-The survivors and the reason that no test at the ports catches them:
+The sign-off command's mutant check, run on commit ``e2ddb8c``, catches 29 of the 30 drawn mutants and
+16 of the 20 drawn in control logic, against bars of 26 and 14.
+The check judges a mutant by the runs of the testbench, which sees only the ports.
+The bridge's read data register, which loaded in every cycle of a handshake, is now caught in every run
+by the check on ``ahb_hrdata``.
+The five survivors change only internal registers, which the specification describes, so each is caught
+by the four-state reset simulation and planted there as a fault, but no port shows them:
 
 .. list-table::
    :header-rows: 1
 
    * - place
      - change
-     - why it is not seen
+     - why no port shows it
    * - ``mhp_lane``, stage valid reset
      - ``product_valid`` of one lane resets to 1
-     - one stray load of a pipeline register after reset, whose data no later stage uses
+     - the later stages of that lane load once after the reset, and the blend unit takes the lane result
+       only in the slot of a valid beat
    * - ``mhp_lane``, stage valid reset
      - ``sample_valid`` of one lane loses its reset
-     - the valid clears during the 16-cycle minimum reset, so only a shorter reset would show it
-   * - ``mhp_reg_bridge``, read data load
-     - ``fabric_rdata`` loads in every cycle of a handshake
-     - the word changes only inside a read's wait states, where AHB-Lite leaves ``HRDATA`` undefined
+     - the valid follows the issue, which is low from the first cycle of the reset, so it is clear
+       before the 16-cycle minimum reset ends
    * - ``mhp_clock_gate``, enable
-     - one lane's gate always open
-     - costs power only
+     - one lane's sample gate always open
+     - the sample register loads in every cycle, but the next stage takes it only with a valid beat, so it
+       costs power only
    * - ``mhp_clock_gate``, reset term
      - one slice's read-capture gate not opened during reset
-     - those registers have no reset and are read only when scheduled
+     - the capture registers have no reset and are read only in their read slot
    * - ``mhp_blend``, read load
      - one slice's read capture loads in every cycle
-     - the capture is used only at its fixed read latency
+     - the capture is used only in its read slot
