@@ -253,7 +253,8 @@ It is at most 24 cycles.
 ``LATENCY`` reports the last and the largest value.
 A LIC block whose first beat waits only for its parameters is issued at the first edge after the shadow
 load, and every lane loads its active set at the second, as that beat enters the lanes.
-A beat that enters the lanes while the output queue is empty raises ``pred_valid`` nine edges later.
+A beat of a block's last pass that enters the lanes while the output queue is empty raises ``pred_valid``
+nine edges later.
 
 .. list-table:: Latency budget
    :header-rows: 1
