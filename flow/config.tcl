@@ -40,6 +40,13 @@ set track_script $platform/openRoad/make_tracks.tcl
 set site            asap7sc7p5t
 set utilization     0.54
 set aspect_ratio    2.0
+# outline fixed at the RTL freeze, as derived from that synthesis
+set die_width       211.842
+set die_height      106.380
+# The core stands one row and four sites inside the die, so that the rails, their via stacks
+# and the cells' own drawing past their outlines stay inside the die.
+set core_margin_x   0.216
+set core_margin_y   0.270
 set lanes           8
 set ram_lanes       3
 set control_share   0.20

@@ -45,15 +45,23 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The outline is the one derived at the RTL freeze. The derivation from this synthesis is
+# printed beside it, with the starting utilization that the fixed outline gives.
+set derived_area [expr {($cell_area + $macro_area) / $utilization}]
 # an even row count keeps the M1 and M2 rails on their 0.54 um pitch
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] [expr {2 * $row_height}]]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+set derived_height [snap [expr {sqrt($derived_area / $aspect_ratio)}] [expr {2 * $row_height}]]
+set derived_width  [snap [expr {$derived_area / $derived_height}] $site_width]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, derived outline %.3f x %.3f um" \
+    $cell_area $macro_area $derived_width $derived_height]
+puts [format "floorplan: outline %.3f x %.3f um, starting utilization %.1f%%" $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]
 
-initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-    -core_area [list 0 0 $core_width $core_height] -site $site
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$die_width - $core_margin_x}]
+set core_y1 [expr {$die_height - $core_margin_y}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
 source $track_script
 
 # macros
@@ -77,7 +85,7 @@ if {[llength $buffer_rams] != 4 || [llength $template_rams] != 2} {
         found [llength $buffer_rams] and [llength $template_rams]"
 }
 
-set control_x [snap [expr {$core_width * (1.0 - $control_share)}] $site_width]
+set control_x [snap [expr {$die_width * (1.0 - $control_share)}] $site_width]
 
 proc snap_up {value step} {
     expr {ceil($value / $step - 1e-6) * $step}
@@ -90,7 +98,7 @@ set east_x [expr {floor(($control_x - $macro_halo - $ram_width) / $site_width) *
 set index 0
 foreach name $buffer_rams {
     set x [expr {$east_x - (3 - $index) * $ram_step}]
-    place_macro -macro_name $name -location [list $x 0] -orientation $ram_orient
+    place_macro -macro_name $name -location [list $x $core_y0] -orientation $ram_orient
     incr index
 }
 
@@ -101,7 +109,7 @@ set west_x [snap_up [expr {$control_x + $pin_channel + $macro_halo}] $site_width
 set index 0
 foreach name $template_rams {
     set x [expr {$west_x + $index * $file_step}]
-    place_macro -macro_name $name -location [list $x 0] -orientation $ram_orient
+    place_macro -macro_name $name -location [list $x $core_y0] -orientation $ram_orient
     incr index
 }
 
@@ -155,11 +163,11 @@ set macro_boxes [lmap name [concat $buffer_rams $template_rams] {
         [expr {[um [$box yMax]] + $macro_halo}]
 }]
 proc free_height {x} {
-    set free $::core_height
+    set free [expr {$::core_y1 - $::core_y0}]
     foreach box $::macro_boxes {
         lassign $box x0 x1 top
         if {$x >= $x0 && $x < $x1} {
-            set free [expr {$free - $top}]
+            set free [expr {$free - ($top - $::core_y0)}]
         }
     }
     return $free
@@ -184,9 +192,9 @@ proc column_edges {low high count} {
     list $edges [expr {$total / $count}]
 }
 set ram_row_west [expr {[lindex $macro_boxes 0 0] + $macro_halo}]
-lassign [column_edges 0.0 $ram_row_west [expr {$lanes - $ram_lanes}]] west_edges west_free
+lassign [column_edges $core_x0 $ram_row_west [expr {$lanes - $ram_lanes}]] west_edges west_free
 lassign [column_edges $ram_row_west $control_x $ram_lanes] ram_edges ram_free
-set lane_edges [concat 0.0 $west_edges $ram_row_west $ram_edges $control_x]
+set lane_edges [concat $core_x0 $west_edges $ram_row_west $ram_edges $control_x]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     puts [format "lane %d column %.3f to %.3f um, %.1f um wide, free area %.1f um2" $lane \
         [lindex $lane_edges $lane] [lindex $lane_edges $lane+1] \
@@ -285,7 +293,7 @@ proc track_coords {layer_name axis low high} {
 # north pins stay off the M5 power straps, whose pairs repeat from the west edge of the core
 proc clear_of_straps {x} {
     set pair [expr {2 * $::m5_width + $::m5_spacing}]
-    set local [expr {fmod($x - $::m5_offset + $::m5_width / 2, $::m5_pitch)}]
+    set local [expr {fmod($x - $::core_x0 - $::m5_offset + $::m5_width / 2, $::m5_pitch)}]
     if {$local < 0} {
         set local [expr {$local + $::m5_pitch}]
     }
@@ -317,7 +325,7 @@ dict for {group names} $north_groups {
         set high [lindex $lane_edges $lane+1]
     } else {
         set low  $control_x
-        set high $core_width
+        set high $core_x1
     }
     set tracks [lmap x [track_coords $north_pin_layer x $low $high] {
         if {![clear_of_straps $x]} continue
@@ -325,12 +333,12 @@ dict for {group names} $north_groups {
     }]
     foreach name $names x [spread $tracks [llength $names]] {
         place_pin -pin_name $name -layer $north_pin_layer \
-            -location [list $x [expr {$core_height - $pin_length / 2}]] -pin_size [list 0.024 $pin_length]
+            -location [list $x [expr {$die_height - $pin_length / 2}]] -pin_size [list 0.024 $pin_length]
     }
 }
 
 set west_names [lmap pin [dict get $pin_order west] { lindex $pin 1 }]
-set tracks [track_coords $west_pin_layer y 0.5 [expr {$core_height - 0.5}]]
+set tracks [track_coords $west_pin_layer y [expr {$core_y0 + 0.5}] [expr {$core_y1 - 0.5}]]
 set ys [lreverse [spread $tracks [llength $west_names]]]
 foreach name $west_names y $ys {
     place_pin -pin_name $name -layer $west_pin_layer \
@@ -339,14 +347,14 @@ foreach name $west_names y $ys {
 
 # geometry for the slice placement and the floorplan check
 set handle [open $geometry_file w]
-puts $handle [format "core 0 0 %.3f %.3f" $core_width $core_height]
+puts $handle [format "core %.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
 puts $handle [format "site %.3f %.3f" $site_width $row_height]
 puts $handle [format "cell_area %.3f" $cell_area]
 puts $handle [format "macro_area %.3f" $macro_area]
 puts $handle "utilization $utilization"
 puts $handle "halo $macro_halo"
 puts $handle "channel_width $pin_channel"
-puts $handle "control $control_x $core_width"
+puts $handle "control $control_x $core_x1"
 for {set lane 0} {$lane < $lanes} {incr lane} {
     puts $handle [format "lane %d %.3f %.3f" $lane [lindex $lane_edges $lane] [lindex $lane_edges $lane+1]]
 }

@@ -136,6 +136,125 @@ class Def:
         return (x + x0, y + y0, x + x1, y + y1)
 
 
+def read_tech(path):
+    """Default routing widths and the rectangles of each fixed via, in um."""
+    widths, vias = {}, {}
+    layer = via = None
+    for line in Path(path).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and via is None and len(words) == 2:
+            layer = words[1]
+        elif words[0] == "WIDTH" and layer and via is None and layer not in widths:
+            widths[layer] = float(words[1])
+        elif words[0] == "VIA" and len(words) >= 2:
+            via = words[1]
+            vias[via] = []
+        elif words[0] == "RECT" and via:
+            vias[via].append(tuple(float(value) for value in words[1:5]))
+        elif words[0] == "END" and len(words) > 1 and words[1] in (via, layer):
+            via = layer = None
+    return widths, vias
+
+
+def def_vias(text, units):
+    """Rectangles of the vias that the DEF defines, from RECT shapes or a via rule's cut array."""
+    vias = {}
+    for words in statements(text, "VIAS"):
+        name = words[1]
+        rects = []
+        if "VIARULE" in words:
+            def values(key, count):
+                at = words.index(key)
+                return [int(value) / units for value in words[at + 1:at + 1 + count]]
+            cut_x, cut_y = values("CUTSIZE", 2)
+            space_x, space_y = values("CUTSPACING", 2)
+            bottom_x, bottom_y, top_x, top_y = values("ENCLOSURE", 4)
+            rows, columns = (int(value) for value in words[words.index("ROWCOL") + 1:words.index("ROWCOL") + 3])
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            for enclosure_x, enclosure_y in ((bottom_x, bottom_y), (top_x, top_y)):
+                rects.append((-half_x - enclosure_x, -half_y - enclosure_y, half_x + enclosure_x, half_y + enclosure_y))
+        else:
+            for index, word in enumerate(words):
+                if word == "RECT":
+                    rects.append((int(words[index + 3]) / units, int(words[index + 4]) / units,
+                                  int(words[index + 7]) / units, int(words[index + 8]) / units))
+        vias[name] = rects
+    return vias
+
+
+def wiring_outside(text, units, die, widths, vias):
+    """Every wire, special wire and via of the DEF that reaches past the die, as (net, layer, box)."""
+    outside = []
+    x_low, y_low, x_high, y_high = die
+
+    def note(net, layer, rect):
+        if rect[0] < x_low - 1e-6 or rect[1] < y_low - 1e-6 or rect[2] > x_high + 1e-6 or rect[3] > y_high + 1e-6:
+            outside.append((net, layer, rect))
+
+    for section, special in (("SPECIALNETS", True), ("NETS", False)):
+        for words in statements(text, section):
+            net = words[1]
+            layer = width = None
+            last = None
+            index = 2
+            while index < len(words):
+                word = words[index]
+                if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD") and index + 1 < len(words) \
+                        and LAYER.match(words[index + 1]):
+                    layer = words[index + 1]
+                    width = widths.get(layer, 0.0)
+                    index += 2
+                    if special:
+                        width = int(words[index]) / units
+                        index += 1
+                    last = None
+                    continue
+                if word == "RECT" and index + 1 < len(words) and LAYER.match(words[index + 1]):
+                    values = [int(words[index + n]) / units for n in (3, 4, 7, 8)]
+                    note(net, words[index + 1], values)
+                    index += 10
+                    continue
+                if word == "RECT" and last is not None:
+                    values = [int(words[index + n]) / units for n in (2, 3, 4, 5)]
+                    note(net, layer, (last[0] + values[0], last[1] + values[1], last[0] + values[2], last[1] + values[3]))
+                    index += 7
+                    continue
+                if word == "(" and layer is not None:
+                    x = last[0] if words[index + 1] == "*" and last else int(words[index + 1]) / units
+                    y = last[1] if words[index + 2] == "*" and last else int(words[index + 2]) / units
+                    end = words.index(")", index)
+                    extension = int(words[index + 3]) / units if end > index + 3 else (0.0 if special else width / 2)
+                    if last is not None:
+                        half = width / 2
+                        if last[0] == x:
+                            note(net, layer, (x - half, min(last[1], y) - extension, x + half, max(last[1], y) + extension))
+                        else:
+                            note(net, layer, (min(last[0], x) - extension, y - half, max(last[0], x) + extension, y + half))
+                    elif not special:
+                        note(net, layer, (x - width / 2, y - width / 2, x + width / 2, y + width / 2))
+                    last = (x, y)
+                    index = end + 1
+                    continue
+                if word in vias and last is not None:
+                    count_x = count_y = 1
+                    step_x = step_y = 0.0
+                    if index + 1 < len(words) and words[index + 1] == "DO":
+                        count_x, count_y = int(words[index + 2]), int(words[index + 4])
+                        step_x, step_y = int(words[index + 6]) / units, int(words[index + 7]) / units
+                    for column in range(count_x):
+                        for row in range(count_y):
+                            for rect in vias[word]:
+                                origin_x = last[0] + column * step_x
+                                origin_y = last[1] + row * step_y
+                                note(net, word, (origin_x + rect[0], origin_y + rect[1],
+                                                 origin_x + rect[2], origin_y + rect[3]))
+                index += 1
+    return outside
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -253,8 +372,9 @@ def main():
             faults.append(f"{name} has orientation {component['orient']}")
         if component["status"] not in ("FIXED", "FIRM", "COVER"):
             faults.append(f"{name} is {component['status']}, not fixed")
-        if placed_box[1] - die_y0 > 0.05:
-            faults.append(f"{name} is {placed_box[1] - die_y0:.3f} um above the south edge")
+        core_y0 = geometry["core"][1]
+        if not 0 <= placed_box[1] - core_y0 < geometry["site"][1]:
+            faults.append(f"{name} is {placed_box[1] - core_y0:.3f} um above the core's south edge")
         planned_box = geometry["macros"].get(name, {}).get("box")
         if planned_box and max(abs(a - b) for a, b in zip(placed_box, planned_box)) > 0.001:
             faults.append(f"{name} moved from the floorplan's {planned_box}")
@@ -265,7 +385,7 @@ def main():
                 faults.append(f"{name} is not under lanes {lane_count - ram_lanes} to {lane_count - 1}")
         elif placed_box[0] < control_x:
             faults.append(f"{name} is not in the control field")
-    report.check("macros", faults, f"{len(macros)} macros, orientation {settings['ram_orient']}, flush south")
+    report.check("macros", faults, f"{len(macros)} macros, orientation {settings['ram_orient']}, within a row of the core's south edge")
 
     # keep-outs and pin channels
     faults = []
@@ -494,6 +614,22 @@ def main():
         if share > column_limit:
             faults.append(f"lane {lane} column at {100 * share:.1f}% of {free:.0f} um2")
     report.check("lane columns", faults, f"local utilization by lane {' '.join(summary)}% (limit {100 * column_limit:.0f}%)")
+
+    # every shape inside the die
+    text = Path(arguments.def_file).read_text()
+    widths, tech_vias = read_tech(PLATFORM / "lef" / "asap7_tech_1x_201209.lef")
+    outside = wiring_outside(text, design.units, design.die, widths, {**tech_vias, **def_vias(text, design.units)})
+    for name in design.pins:
+        if design.pins[name]["at"] is not None and design.pins[name]["rect"] is not None:
+            pin_box = design.pin_box(name)
+            if not (design.die[0] <= pin_box[0] and design.die[1] <= pin_box[1]
+                    and pin_box[2] <= design.die[2] and pin_box[3] <= design.die[3]):
+                outside.append((name, design.pins[name]["layer"], pin_box))
+    faults = [f"{net} on {layer} reaches {rect[0]:.3f} {rect[1]:.3f} {rect[2]:.3f} {rect[3]:.3f}"
+              for net, layer, rect in outside]
+    report.check("die boundary", faults,
+                 f"wires, special wires, vias and pins within the die {design.die[2] - design.die[0]:.3f} x "
+                 f"{design.die[3] - design.die[1]:.3f} um ({len(outside)} outside)")
 
     print(f"floorplan check: {report.failures} of {report.checks} checks failed")
     return 1 if report.failures else 0

@@ -74,3 +74,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 7.76
+
+# outline at the RTL freeze: 54% starting utilization, about 2:1 with the long edge north
+[[goal]]
+figure = "die_area_um2"
+max = 22536

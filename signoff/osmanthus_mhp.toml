@@ -120,6 +120,12 @@ build = "python3 tests/faults/move_slice_register.py build/osmanthus_mhp/13_fill
 command = "make final-floorplan"
 says = "FAIL slice placement"
 
+[[fault]]
+name = "strap_past_die"
+build = "python3 tests/faults/stretch_strap.py build/osmanthus_mhp/13_fill.def"
+command = "make final-floorplan"
+says = "FAIL die boundary"
+
 # a damaged hand-off view stops make views at its read-back
 [[fault]]
 name = "truncated_liberty_view"
