@@ -58,7 +58,8 @@ STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch de
 VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl flow/sdc_views.tcl flow/read_views.tcl \
     flow/read_gds.py scripts/scan_chains.py
 CHECK_SCRIPTS := scripts/check_floorplan.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
-FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
+REPORT_SCRIPTS := flow/hold_breakdown.tcl flow/picture.tcl
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS) $(REPORT_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
 
 define layout_stage
 $(STAMPS)/$(2).sha256: flow/$(3).tcl $(4) $$(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk FORCE

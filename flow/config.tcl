@@ -127,6 +127,9 @@ set placed_utilization_limit 0.75
 set column_utilization_limit 0.80
 set place_seed      1
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# The kit's delay cells fall under *xp* but give two to three times a buffer's delay for their
+# area, so hold repair alone may use them. Port and slew buffers stay regular buffers.
+set hold_cells      {HB*xp67_ASAP7*}
 set layer_adjustment 0.25
 
 # clock tree
@@ -136,9 +139,14 @@ set clock_wire_layer M5
 set clock_max_skew   20
 set clock_max_slew   50
 
+# clock taps after the tree, in ps at FF
+set ram_clock_lead   40
+
 # timing repair after the tree and after global routing, in ps
+# Hold uncertainty already carries the sign-off margin, and each later stage repairs hold again on
+# better parasitics, so the repairs keep only what covers their estimate's error.
 set setup_margin     5
-set hold_margin      10
+set hold_margin      2
 # room kept for hold buffers, mostly in the RAM pin channels
 set repair_utilization 80
 
@@ -195,6 +203,12 @@ proc report_slacks {corners} {
         puts "scene $scene"
         report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1
     }
+}
+
+proc repair_hold {} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin $::hold_margin -max_utilization $::repair_utilization
+    set_dont_use $::hold_cells
 }
 
 proc read_constraints {} {

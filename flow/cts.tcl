@@ -146,12 +146,194 @@ foreach entry $ram_clock_pins {
 # port budgets against the built tree
 read_built_constraints
 detailed_placement
+estimate_parasitics -placement
+
+# clock arrival of a pin at FF, in ps
+proc fast_arrival {pin} {
+    get_property [get_pins $pin] arrival_min_rise
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+# Moves a clock input up the tree, one net at a time, until the measure is at or under the
+# target. A trunk net far off can come out later than a branch near by, so the earliest tap is
+# kept where none meets the target.
+proc tap_up {input measure target} {
+    set net [$input getNet]
+    set taps [list [list $net [{*}$measure]]]
+    while {[lindex $taps end 1] > $target} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set above [[$driver getInst] findITerm A]
+        if {$above eq "NULL"} {
+            set above [[$driver getInst] findITerm CLK]
+        }
+        if {$above eq "NULL" || [$above getNet] eq "NULL"} break
+        set net [$above getNet]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        lappend taps [list $net [{*}$measure]]
+    }
+    set best [lindex $taps end]
+    if {[lindex $best 1] > $target} {
+        set best [lindex [lsort -real -index 1 $taps] 0]
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    estimate_parasitics -placement
+    return [lindex $best 1]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [fast_arrival $pin]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# RAM clock taps
+# A RAM needs about 50 ps of hold on its inputs and both its input and read paths have hundreds of
+# picoseconds of setup to spare, so each RAM buffer moves up the tree until the RAM is clocked
+# ram_clock_lead ahead of the registers' mean arrival. This takes the RAM inputs' hold buffers away.
+set register_mean [dict create]
+foreach port {clk_core clk_fabric} {
+    dict set register_mean $port [mean_arrival [all_registers -clock $port -clock_pins]]
+}
+foreach entry $ram_clock_pins {
+    lassign $entry iterm port
+    set ram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set target [expr {[dict get $register_mean $port] - $ram_clock_lead}]
+    set buffer_input [[[driver_of [$iterm getNet]] getInst] findITerm A]
+    set arrival [tap_up $buffer_input [list fast_arrival $ram_pin] $target]
+    puts [format "clock tree: %s at %.1f ps, registers' mean %.1f ps" $ram_pin $arrival \
+        [dict get $register_mean $port]]
+}
+
+# scan order against the tree
+# A chain stitched by location alone links flops on different branches. At FF their hold check
+# then carries the derates of both branches below the point where they part, and the scan inputs
+# need hold buffers. Each chain keeps its flops and its ends, takes the flops of one leaf net in a
+# row, by location, and visits the leaf nets from the latest to the earliest, so that a scan input
+# fed across branches is never clocked after the flop that feeds it.
+proc next_scan_flop {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return "NULL"
+}
+
+# the load on the chain's last output that leads to scan_out, a port buffer's input or the port
+proc scan_out_load {index} {
+    set bterm [$::block findBTerm "scan_out\[$index\]"]
+    set load $bterm
+    set net [$bterm getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            error "scan_out\[$index\] has no driver"
+        }
+        set inst [$driver getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            return $load
+        }
+        set load [$inst findITerm A]
+        if {$load eq "NULL"} {
+            error "scan_out\[$index\] is driven by [$inst getName], which is no buffer"
+        }
+        set net [$load getNet]
+    }
+}
+
+set chain_report [open $chain_file w]
+for {set index 0} {$index <= $core_chains} {incr index} {
+    set flops {}
+    set flop [next_scan_flop [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    while {$flop ne "NULL"} {
+        lappend flops $flop
+        set flop [next_scan_flop [[$flop findITerm QN] getNet]]
+    }
+    set first_net [[[lindex $flops 0] findITerm SI] getNet]
+    set tail_load [scan_out_load $index]
+
+    set members [dict create]
+    set arrivals [dict create]
+    set position 0
+    foreach flop $flops {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        dict lappend members $leaf [list $position $flop]
+        dict lappend arrivals $leaf [fast_arrival "[$flop getName]/CLK"]
+        incr position
+    }
+    set leaves [lmap {leaf times} $arrivals {
+        list $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }]
+    set order {}
+    foreach entry [lsort -real -decreasing -index 1 $leaves] {
+        foreach member [lsort -integer -index 0 [dict get $members [lindex $entry 0]]] {
+            lappend order [lindex $member 1]
+        }
+    }
+    # the last flop's output drives no port of its own
+    set end [expr {[llength $order] - 1}]
+    while {[llength [[[[lindex $order $end] findITerm QN] getNet] getBTerms]]} {
+        incr end -1
+    }
+    set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+
+    foreach flop $flops {
+        [$flop findITerm SI] disconnect
+    }
+    $tail_load disconnect
+    set net $first_net
+    foreach flop $order {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+    }
+    $tail_load connect $net
+
+    set clock [expr {$index < $core_chains ? "clk_core" : "clk_fabric"}]
+    puts $chain_report "chain $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+    puts "scan chain $index on $clock: [llength $order] flops on [llength $leaves] leaf nets"
+}
+close $chain_report
+
+# buffers that a repair had put on a scan input and that now drive nothing
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+    puts "scan order: removed [$inst getName], which drove nothing"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+detailed_placement
 
 # setup and hold at every corner
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -94,7 +94,7 @@ while {[misses] && $round < $eco_rounds} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+    repair_hold
     detailed_placement
     set nets [touched_nets $before]
     foreach net $nets {

@@ -33,7 +33,7 @@ report_slacks $repair_corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/10_grt_congestion.rpt
 check_placement -verbose
