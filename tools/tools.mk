@@ -23,7 +23,8 @@ EQ = eqcheck
 EQ_VERSION = eqcheck --version
 
 # testbench build for development runs, with the options of the open simulator that sign-off uses
-BENCH_BUILD = poppy verilate
+BENCH_BUILD = poppy verilate --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps \
+    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR) -o $(BENCH_TOP)
 
 # simulator runs outside sign-off: scan shift on a netlist with the kit's cell models, and the
 # four-state reset run on the RTL
