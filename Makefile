@@ -183,8 +183,7 @@ BENCH_DIR := $(BUILD_DIR)/bench
 $(BENCH_DIR)/$(BENCH_TOP): design.json $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 	@mkdir -p $(BENCH_DIR) $(LOGS)
 	@echo bench_build
-	@verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --top-module $(BENCH_TOP) \
-	    -Mdir $(BENCH_DIR) -o $(BENCH_TOP) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(LOGS)/bench_build.log 2>&1 \
+	@$(BENCH_BUILD) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(LOGS)/bench_build.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/bench_build.log; exit 1; }
 
 bench: $(BENCH_DIR)/$(BENCH_TOP)
