@@ -12,7 +12,7 @@ import sys
 CORE_CHAINS = 16
 CHAINS = CORE_CHAINS + 1
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_")
-BUFFER = re.compile(r"(BUFx|HBx|CKBUF|assign$)")
+BUFFER = re.compile(r"(BUFx|HB\dxp|CKBUF|assign$)")
 INVERTER = re.compile(r"(INVx|CKINV)")
 SYNCHRONIZER_STAGE = re.compile(r"\.u_stage[12]$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
