@@ -58,7 +58,7 @@ STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch de
 VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl flow/sdc_views.tcl flow/read_views.tcl \
     flow/read_gds.py scripts/scan_chains.py
 CHECK_SCRIPTS := scripts/check_floorplan.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
-REPORT_SCRIPTS := flow/hold_breakdown.tcl flow/picture.tcl
+REPORT_SCRIPTS := flow/hold_breakdown.tcl flow/picture.py
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS) $(REPORT_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
 
 define layout_stage
@@ -235,12 +235,18 @@ signoff: $(FINAL_DEF) $(GDS_FILE) views
 	done; \
 	exit $$failed
 
-# picture of the routed layout for the README, signal layers shown
+# picture of the floorplan for the README: lane cells by colour, control cells grey, RAMs dark,
+# pin fields black on the north and west edges
 picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=doc/layout.png RESOLUTION=0.3 \
-	    HIDE_LAYERS="M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" openroad -exit -no_init flow/picture.tcl
+	IN_DEF=$(FINAL_DEF) GEOMETRY=$(BUILD_DIR)/floorplan_geometry.txt IMAGE=doc/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	    klayout -zz -r flow/picture.py
 
-.PHONY: final-floorplan picture
+# hold buffers by endpoint class and the placed cells by origin, on the routed design
+hold-breakdown: $(BUILD_DIR)/12_eco.odb
+	$(call run_logged,$(PNR) flow/hold_breakdown.tcl,hold_breakdown)
+	@cat $(BUILD_DIR)/hold_breakdown.txt
+
+.PHONY: final-floorplan picture hold-breakdown
 
 # continuous integration
 CI_STEPS := signoff-function pytest flow equivalence early floorplan scan-sim reset-sim targets
