@@ -54,7 +54,7 @@ Slack is at the slow corner in ps; hold is at the fast corner once a clock tree 
      - 0
      - 13,840
    * - 05
-     - see 05_signoff.rst
+     - 2af8fc1
      - GDS, sign-off PASS
      - +41.4
      - 0
