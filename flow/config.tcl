@@ -75,6 +75,11 @@ set m5_width        0.12
 set m5_spacing      0.072
 set m5_pitch        5.4
 set m5_offset       0.3
+# M5 pairs over a RAM for each core pair
+set ram_m5_share    4
+# M5 pairs beside a RAM: gap to its halo, and least clearance to a core pair
+set ram_edge_gap    0.2
+set ram_edge_clearance 0.4
 set m6_width        0.288
 set m6_spacing      0.096
 set m6_pitch        5.4
