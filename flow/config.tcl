@@ -144,14 +144,16 @@ set clock_wire_layer M5
 set clock_max_skew   20
 set clock_max_slew   50
 
-# clock taps after the tree, in ps at FF
+# clock taps and scan order after the tree, in ps at FF
 set ram_clock_lead   40
+set scan_jump_band   2
 
 # timing repair after the tree and after global routing, in ps
 # Hold uncertainty already carries the sign-off margin, and each later stage repairs hold again on
-# better parasitics, so the repairs keep only what covers their estimate's error.
+# better parasitics, so the repairs keep only what covers the error of their parasitics, up to
+# 3 ps against sign-off's extraction at the ports.
 set setup_margin     5
-set hold_margin      2
+set hold_margin      4
 # room kept for hold buffers, mostly in the RAM pin channels
 set repair_utilization 80
 
@@ -238,7 +240,11 @@ proc free_scan_enable {} {
 }
 
 # constraints of the built tree, whose mean arrival sets the port budgets
-proc read_built_constraints {} {
+# The budgets take their reference register from the arrivals when the constraints are read, and
+# sign-off reads them after its extraction. A stage reads them again, with refresh set, once its
+# own parasitics are in, or its reference register differs from sign-off's and port hold is
+# repaired short by several picoseconds at FF.
+proc read_built_constraints {{refresh 0}} {
     set ::clock_tree_built 1
     set_mode func
     read_constraints
@@ -251,8 +257,10 @@ proc read_built_constraints {} {
     # Shift mode is timed beside the functional one, because in test mode the reset inputs reach
     # the synchronizers' first stages with a hold check that the functional mode waives.
     read_sdc -mode shift $::sdc_shift
-    foreach corner $::repair_corners {
-        define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+    if {!$refresh} {
+        foreach corner $::repair_corners {
+            define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+        }
     }
     set_propagated_clock [all_clocks]
     set_mode func

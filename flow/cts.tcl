@@ -147,6 +147,7 @@ foreach entry $ram_clock_pins {
 read_built_constraints
 detailed_placement
 estimate_parasitics -placement
+read_built_constraints 1
 
 # clock arrival of a pin at FF, in ps
 proc fast_arrival {pin} {
@@ -162,36 +163,6 @@ proc driver_of {net} {
     return "NULL"
 }
 
-# Moves a clock input up the tree, one net at a time, until the measure is at or under the
-# target. A trunk net far off can come out later than a branch near by, so the earliest tap is
-# kept where none meets the target.
-proc tap_up {input measure target} {
-    set net [$input getNet]
-    set taps [list [list $net [{*}$measure]]]
-    while {[lindex $taps end 1] > $target} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} break
-        set above [[$driver getInst] findITerm A]
-        if {$above eq "NULL"} {
-            set above [[$driver getInst] findITerm CLK]
-        }
-        if {$above eq "NULL" || [$above getNet] eq "NULL"} break
-        set net [$above getNet]
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        lappend taps [list $net [{*}$measure]]
-    }
-    set best [lindex $taps end]
-    if {[lindex $best 1] > $target} {
-        set best [lindex [lsort -real -index 1 $taps] 0]
-    }
-    $input disconnect
-    $input connect [lindex $best 0]
-    estimate_parasitics -placement
-    return [lindex $best 1]
-}
-
 proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins {
@@ -202,28 +173,75 @@ proc mean_arrival {pins} {
 
 # RAM clock taps
 # A RAM needs about 50 ps of hold on its inputs and both its input and read paths have hundreds of
-# picoseconds of setup to spare, so each RAM buffer moves up the tree until the RAM is clocked
-# ram_clock_lead ahead of the registers' mean arrival. This takes the RAM inputs' hold buffers away.
+# picoseconds of setup to spare, so each RAM is clocked ram_clock_lead ahead of the registers' mean
+# arrival. Its buffer is fed from a net further up the tree through a tap buffer placed beside that
+# net's driver, so the trunk sees one pin and not the long wire down to the RAM, which had slowed
+# every register below it. The tap climbs one net at a time until the target is met; a trunk net
+# far off can come out later than a branch near by, so the earliest tap is kept if none meets it.
 set register_mean [dict create]
 foreach port {clk_core clk_fabric} {
     dict set register_mean $port [mean_arrival [all_registers -clock $port -clock_pins]]
 }
+set tapped [dict create]
 foreach entry $ram_clock_pins {
     lassign $entry iterm port
     set ram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set ram_buffer [[driver_of [$iterm getNet]] getInst]
+    if {[dict exists $tapped [$ram_buffer getName]]} {
+        puts [format "clock tree: %s at %.1f ps" $ram_pin [fast_arrival $ram_pin]]
+        continue
+    }
+    dict set tapped [$ram_buffer getName] 1
     set target [expr {[dict get $register_mean $port] - $ram_clock_lead}]
-    set buffer_input [[[driver_of [$iterm getNet]] getInst] findITerm A]
-    set arrival [tap_up $buffer_input [list fast_arrival $ram_pin] $target]
-    puts [format "clock tree: %s at %.1f ps, registers' mean %.1f ps" $ram_pin $arrival \
-        [dict get $register_mean $port]]
+
+    set net [[$ram_buffer findITerm A] getNet]
+    set tap [odb::dbInst_create $block $clock_master "[$ram_buffer getName]_tap"]
+    set tap_net [odb::dbNet_create $block "[$ram_buffer getName]_tap_net"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    [$ram_buffer findITerm A] disconnect
+    [$ram_buffer findITerm A] connect $tap_net
+    $tap setPlacementStatus PLACED
+
+    set taps {}
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            lassign [[$ram_buffer findITerm A] getAvgXY] found x y
+        } else {
+            lassign [$driver getAvgXY] found x y
+        }
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $net
+        $tap setLocation [expr {$x + $dbu}] $y
+        estimate_parasitics -placement
+        lappend taps [list $net [fast_arrival $ram_pin] $x $y]
+        if {[lindex $taps end 1] <= $target || $driver eq "NULL"} break
+        set above [[$driver getInst] findITerm A]
+        set net [expr {$above eq "NULL" ? "NULL" : [$above getNet]}]
+    }
+    set best [lindex $taps end]
+    if {[lindex $best 1] > $target} {
+        set best [lindex [lsort -real -index 1 $taps] 0]
+    }
+    lassign $best net arrival x y
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $net
+    $tap setLocation [expr {$x + $dbu}] $y
+    estimate_parasitics -placement
+    puts [format "clock tree: %s at %.1f ps from %s, registers' mean %.1f ps" $ram_pin [fast_arrival $ram_pin] \
+        [$net getName] [dict get $register_mean $port]]
 }
+detailed_placement
 
 # scan order against the tree
 # A chain stitched by location alone links flops on different branches. At FF their hold check
 # then carries the derates of both branches below the point where they part, and the scan inputs
-# need hold buffers. Each chain keeps its flops and its ends, takes the flops of one leaf net in a
-# row, by location, and visits the leaf nets from the latest to the earliest, so that a scan input
-# fed across branches is never clocked after the flop that feeds it.
+# need hold buffers. Each chain keeps its flops and its ends and takes the flops of one leaf net in
+# a row, in their order by location. From the latest leaf net it goes on to the nearest leaf net
+# whose first flop is clocked no later than the last flop taken, so that a scan input fed across
+# branches is not clocked after the flop that feeds it. Where no such leaf net is left, it goes to
+# the nearest of those within scan_jump_band of the latest arrival left.
 proc next_scan_flop {net} {
     set nets [list $net]
     while {[llength $nets]} {
@@ -277,22 +295,47 @@ for {set index 0} {$index <= $core_chains} {incr index} {
     set tail_load [scan_out_load $index]
 
     set members [dict create]
-    set arrivals [dict create]
-    set position 0
     foreach flop $flops {
         set leaf [[[$flop findITerm CLK] getNet] getName]
-        dict lappend members $leaf [list $position $flop]
-        dict lappend arrivals $leaf [fast_arrival "[$flop getName]/CLK"]
-        incr position
+        lassign [$flop getLocation] x y
+        dict lappend members $leaf [list $flop [fast_arrival "[$flop getName]/CLK"] $x $y]
     }
-    set leaves [lmap {leaf times} $arrivals {
-        list $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }]
+    set mean [dict create]
+    dict for {leaf entries} $members {
+        dict set mean $leaf [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / [llength $entries]}]
+    }
+    set remaining [lsort [dict keys $members]]
+    set current [lindex [lsort -real -decreasing -stride 2 -index 1 [dict get $mean]] 0]
     set order {}
-    foreach entry [lsort -real -decreasing -index 1 $leaves] {
-        foreach member [lsort -integer -index 0 [dict get $members [lindex $entry 0]]] {
-            lappend order [lindex $member 1]
+    while {1} {
+        set entries [dict get $members $current]
+        foreach entry $entries {
+            lappend order [lindex $entry 0]
         }
+        set remaining [lsearch -all -inline -exact -not $remaining $current]
+        if {![llength $remaining]} break
+        lassign [lindex $entries end] flop arrival x y
+        set candidates [lmap leaf $remaining {
+            if {[lindex [dict get $members $leaf] 0 1] > $arrival} continue
+            set leaf
+        }]
+        if {![llength $candidates]} {
+            set latest [tcl::mathfunc::max {*}[lmap leaf $remaining { dict get $mean $leaf }]]
+            set candidates [lmap leaf $remaining {
+                if {[dict get $mean $leaf] < $latest - $scan_jump_band} continue
+                set leaf
+            }]
+        }
+        set best ""
+        foreach leaf $candidates {
+            lassign [lindex [dict get $members $leaf] 0] first first_arrival first_x first_y
+            set distance [expr {abs($first_x - $x) + abs($first_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        set current $best
     }
     # the last flop's output drives no port of its own
     set end [expr {[llength $order] - 1}]
@@ -314,7 +357,7 @@ for {set index 0} {$index <= $core_chains} {incr index} {
 
     set clock [expr {$index < $core_chains ? "clk_core" : "clk_fabric"}]
     puts $chain_report "chain $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
-    puts "scan chain $index on $clock: [llength $order] flops on [llength $leaves] leaf nets"
+    puts "scan chain $index on $clock: [llength $order] flops on [dict size $members] leaf nets"
 }
 close $chain_report
 
@@ -331,6 +374,7 @@ detailed_placement
 
 # setup and hold at every corner
 estimate_parasitics -placement
+read_built_constraints 1
 report_clock_skew
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_hold

@@ -20,6 +20,7 @@ proc extract {} {
     extract_parasitics -ext_model_file $::rcx_rules -allow_connection_faults
     write_spef $::spef_file
     read_spef $::spef_file
+    read_built_constraints 1
 }
 
 proc count_lines {text pattern} {

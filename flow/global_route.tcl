@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
 # global route, judged here for overflow and timing before any detailed routing
 global_route -congestion_report_file $build_dir/10_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_built_constraints 1
 report_slacks $repair_corners
 
 # repair on the global routes

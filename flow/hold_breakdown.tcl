@@ -18,6 +18,7 @@ if {[file exists $spef]} {
 } else {
     estimate_parasitics -placement
 }
+read_built_constraints 1
 
 set block [ord::get_db_block]
 set scenes [concat $corners [lmap corner $corners { string cat shift_ $corner }]]
@@ -161,6 +162,37 @@ foreach channel [list stdout $handle] {
         puts $channel [format "%-22s %8d %10.1f   %s" $class $count [dict get $areas $class] [join $by_scene ", "]]
     }
     puts $channel [format "%-22s %8d %10.1f" total $total $total_area]
+}
+
+# placed cells by origin, from the names that each stage gives its cells
+set census [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set kind "RAM macros"
+    } elseif {[string match TAP* [$master getName]]} {
+        set kind "tap cells"
+    } elseif {[string match FILLER* [$master getName]]} {
+        continue
+    } elseif {[regexp {^clkbuf_} [$inst getName]]} {
+        set kind "clock tree buffers"
+    } elseif {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        set kind "hold buffers"
+    } elseif {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        set kind "port buffers"
+    } elseif {[regexp {^(rebuffer|split|wire|load_slew|max_cap|max_length|fanout|gate)[0-9]*} [$inst getName]]} {
+        set kind "repair buffers"
+    } else {
+        set kind "logic cells"
+    }
+    dict incr census $kind
+}
+foreach channel [list stdout $handle] {
+    puts $channel ""
+    dict for {kind count} $census {
+        puts $channel [format "%-22s %8d" $kind $count]
+    }
+    puts $channel [format "%-22s %8d" "placed cells" [tcl::mathop::+ {*}[dict values $census]]]
 }
 close $handle
 
