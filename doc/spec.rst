@@ -475,11 +475,19 @@ A pulse is high for one cycle.
 Floorplan
 =========
 
-The core area is the synthesized cell area plus the 6,180 um2 of the six RAMs, divided by the starting
+The outline is the synthesized cell area plus the 6,180 um2 of the six RAMs, divided by the starting
 utilization of 54%, with the long edge north at about 2:1.
 The synthesis of the RTL as signed off (the freeze with the change listed under "RTL freeze") gives
-5,990 um2 of cells, so the core and the die are (5,990 + 6,180) / 0.54 = 22,536 um2, at 2:1 a core of
-211.8 x 106.4 um (the first synthesis, before the last RTL changes, gave 5,737 um2 and 209.6 x 105.3 um).
+5,990 um2 of cells, so the die is (5,990 + 6,180) / 0.54 = 22,536 um2, at 2:1 an outline of
+211.842 x 106.380 um (the first synthesis, before the last RTL changes, gave 5,737 um2 and 209.6 x 105.3 um).
+From the freeze on this outline is a fixed figure of the floorplan, and the floorplan stage prints the
+outline that the current synthesis would give beside it.
+
+The core stands one row (0.27 um) inside the south and north die edges and four sites (0.216 um) inside
+the west and east edges.
+The M1 and M2 rails, their via stacks and the strap ends then end inside the die, as do the shapes that
+the cells draw up to 22 nm past their outlines, and every shape of the layout lies within the die that
+the neighboring partition abuts.
 
 .. list-table::
    :header-rows: 1
@@ -491,10 +499,10 @@ The synthesis of the RTL as signed off (the freeze with the change listed under 
    * - control field
      - the east 20%: template queues, statistics, solver, descriptor queue, scheduler
    * - intermediate buffer
-     - four 256x128 RAMs (16.72 x 84 um) in a row flush with the south edge under lanes 5 to 7, mirrored
+     - four 256x128 RAMs (16.72 x 84 um) in a row on the core's south edge under lanes 5 to 7, mirrored
        about the x axis, each with a 10 um pin channel on its west side, where all its pins are
    * - template RAMs
-     - both 128x64 RAMs (8.36 x 33.6 um) flush with the south edge of the control field
+     - both 128x64 RAMs (8.36 x 33.6 um) on the core's south edge in the control field
    * - register port
      - west edge, beside its pins
 
@@ -523,27 +531,65 @@ Power grid
 The grid has M1 and M2 rails on the 0.27 um rows, M5 and M6 straps every 5.4 um, M7 straps of 0.544 um
 every 10.8 um to join M6 to M8, and an M8 and M9 mesh of 1.6 um straps every 10.8 um.
 The M7 pitch was first 21.6 um, which left the last M7 strap at x = 197.3 um, so both template RAMs and
-the east 13 um of the core drew their current sideways on M6 and dropped 3.8% of the supply; at
-10.8 um the drop is within the 2% limit.
-The M9 straps are the block's power pins.
-Each RAM pin channel has M5 straps of both supplies.
+the east 13 um of the core drew their current sideways on M6 and dropped 3.8% of the supply.
+The M9 straps are the block's power pins and end 0.26 um inside the die.
 The via arrays between M6 and M7, M7 and M8, and M8 and M9 use cut pitches of 0.078, 0.078 and
 0.114 um, which keep them within the kit's spacing rules.
-The static IR drop limit is 2% of the supply on each rail, with 3.5 mW on each 256x128 RAM and 1.5 mW
+
+A RAM draws its current at its own M4 supply straps, which run across it every 0.768 um.
+Each RAM therefore has four M5 pairs in every 5.4 um over it, one of the core and three of its own,
+tied to its M4 straps below and to the core's M6 straps above.
+With the core pairs alone a template RAM had one pair over its 8.36 um, whose 0.12 um M5 carried the
+whole RAM current to the M6 straps, and the drop there was 1.77% of the supply.
+The rows beside a RAM end at its 1 um halo, where the nearest core pair can lie up to 5 um from the row
+ends, so an M5 pair stands 0.2 um outside the halo on each side of every RAM unless a core pair is
+within 0.6 um of that place.
+Each RAM pin channel thus has M5 straps of both supplies.
+
+The static IR-drop limit is 2% of the supply on each rail, with 3.5 mW on each 256x128 RAM and 1.5 mW
 on each 128x64 RAM.
+It is the drop from the chip's supply to the cells, and the drop of the chip grid down to the macro's
+M9 pins adds to the drop inside the macro.
+The macro therefore plans for at most 1.0% on each rail, measured with ideal supplies at its M9 pins,
+and leaves the other 1.0% to the chip grid between the supply and those pins.
+The split is even because the chip grid's path down to the macro pins crosses top-metal straps and via
+stacks of the same kind as the macro's own path from its pins to the rails.
 
 Clock trees
 ===========
 
 Both clocks are built as trees of LVT buffers after placement, with clock wires estimated on M5.
-The RAM clock pins are taken off the tree builder and driven afterwards by a buffer of their own beside
-the nearest leaf buffer, so that each RAM is clocked with the registers around it and not ahead of them.
+The RAM clock pins are taken off the tree builder, which would give the RAMs a macro tree of their own,
+and each RAM gets a buffer beside its clock pins afterwards.
+A RAM input needs about 50 ps of hold at every corner, while the RAM's input and read paths both have
+several hundred picoseconds of setup to spare, so each RAM is clocked about 40 ps ahead of the
+registers' mean arrival at FF.
+Its buffer is fed from a net higher up the tree through a tap buffer beside that net's driver, so that
+the trunk carries one more pin and not the wire down to the RAM.
 Every port gets a buffer at the clock-tree stage.
 ``test_mode`` reaches the test enable of every clock gate; it is a constant in the functional view,
 which repair leaves alone, so its buffer tree is built at the clock-tree stage with a 20% slew margin
 and kept through the timing repairs.
-After the tree the flow times both modes at the slow and fast corners and repairs setup and hold with a
-hold margin of 10 ps, which covers the 50 ps hold requirement of the RAM inputs.
+
+The scan chains are stitched by location after global placement and ordered again once the tree is
+built.
+Each chain keeps its flops and its ends and takes the flops of one leaf net in a row, in their order
+by location.
+From the latest leaf net it goes on to the nearest leaf net whose first flop is clocked no later than
+the last flop taken, or, where none is left, to the nearest of those within 2 ps of the latest arrival
+left.
+A scan input is then fed from its own leaf net, where the shared clock path removes the derates, or
+mostly from a flop clocked no earlier, so that the chains need few hold buffers, while the chains stay
+short enough to need few repair buffers.
+
+After the tree the flow times both modes at the slow and fast corners and repairs setup and hold.
+The port budgets take their reference register from the arrivals when the constraints are read, so
+each stage reads the constraints again once its own parasitics are in, as sign-off reads them after
+its extraction.
+Hold repair keeps a margin of 4 ps, which covers the difference between the flow's parasitics and
+sign-off's extraction, since the 8 ps hold uncertainty already carries the sign-off margin.
+It may use the kit's delay cells (HB1xp67 to HB4xp67), which give 2.6 times the delay of a BUFx2 for
+1.4 times its area; every other buffer of the flow is a regular one.
 
 Routing
 =======
