@@ -2,8 +2,8 @@
 Run 05: whole sign-off, PASS
 ==================================
 
-Commits: RTL at ``5b11df8`` (the freeze at ``31ec9cb`` with one change after it), flow with the
-``test_mode`` tree of run 04's fix (this run's commit is named in the table of runs).
+Commit: ``2af8fc1``, with the RTL at ``5b11df8`` (the freeze at ``31ec9cb`` with one change after it)
+and the flow with the ``test_mode`` tree of run 04's fix.
 Stage reached: GDS, hand-off views and the whole sign-off run with the project's own checks, by
 ``make signoff --record``, verdict SIGNOFF PASS.
 

@@ -62,3 +62,12 @@ Slack is at the slow corner in ps; hold is at the fast corner once a clock tree 
      - 0
      - 0
      - 13,830
+   * - 06
+     - e049a86
+     - GDS, sign-off PASS, release bars PASS
+     - +24.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 13,469
