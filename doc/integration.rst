@@ -7,30 +7,33 @@ It abuts the motion-compensation and reconstruction partition on its north edge,
 stream port, and takes its AHB-Lite register port, scan, clocks and resets on its west edge.
 It is supplied through its M9 straps.
 
-Release 1.0 is the layout of run 05, whose whole sign-off run passed at SS, TT and FF in the functional
-and scan-shift modes (the run records, run 05).
+Release 1.0 is the layout of run 06, built from commit ``e049a86``, whose whole sign-off run passed at
+SS, TT and FF in the functional and scan-shift modes and passed again with the release bars (the run
+records, run 06).
 Every figure below is taken from that run.
 Power and IR drop rest on the RAMs' typical-only Liberty and their stated power, so they are estimates.
 
-.. list-table:: Release figures (run 05)
+.. list-table:: Release figures (run 06)
    :header-rows: 1
 
    * - figure
      - value
-   * - die, equal to the core
-     - 211.842 x 106.380 um
+   * - die
+     - 211.842 x 106.380 um, every shape inside it
+   * - core
+     - 0.216 um inside the west and east edges and 0.27 um inside the south and north edges
    * - placed cells, cell area
-     - 47,423, 7,650 um2
+     - 43,518 and 4,546 tap cells, 7,289 um2
    * - setup slack, functional mode
-     - +41.4 ps SS, +190 ps TT, +250 ps FF
+     - +24.4 ps SS, +173 ps TT, +239 ps FF
    * - hold slack, both modes
-     - +21.5 ps SS, +14.1 ps TT, +7.0 ps FF
+     - +22.5 ps SS, +13.6 ps TT, +6.1 ps FF
    * - clock skew, registers on port paths
-     - 19.2 ps, 10.1 ps from their mean
+     - 22.3 ps, 12.9 ps from their mean
    * - workload power at TT (estimate)
-     - 63.9 mW, of which 43.6 mW in the six RAMs
+     - 63.5 mW, of which 43.6 mW in the six RAMs
    * - static IR drop of the macro (estimate)
-     - 1.72% on VDD, 1.52% on VSS
+     - 0.86% on VDD, 0.76% on VSS
 
 Pins
 ====
@@ -71,13 +74,15 @@ Power
 =====
 
 ``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide, each net every 10.8 um with 1 um between neighbors,
-running the full height of the die.
+running over the core from 0.26 um above the south die edge to 0.26 um below the north one.
 Below them the macro has an M8 and M9 mesh at the same pitch, M7 straps every 10.8 um, M5 and M6
-straps every 5.4 um and M1 and M2 rails on the rows.
+straps every 5.4 um, more M5 straps over and beside each RAM, and M1 and M2 rails on the rows.
 The chip grid must join every M9 strap.
 
 The static IR-drop limit of 2% of the supply is shared between the chip grid and the macro, since their
 drops add.
+The macro plans for at most 1.0% on each rail and leaves 1.0% to the chip grid (the specification,
+section "Power grid").
 The macro's share was measured with ideal supplies at its M9 pins, at the workload power with 3.5 mW on
 each 256x128 RAM and 1.5 mW on each 128x64 RAM.
 
@@ -85,14 +90,17 @@ each 256x128 RAM and 1.5 mW on each 128x64 RAM.
    :header-rows: 1
 
    * - rail
+     - macro, planned
      - macro, measured
      - chip grid up to the M9 pins
    * - VDD
-     - 1.72%
-     - 0.28%
+     - 1.0%
+     - 0.86% (6.0 mV, at the east template RAM)
+     - 1.0%
    * - VSS
-     - 1.52%
-     - 0.48%
+     - 1.0%
+     - 0.76% (5.3 mV, at the east template RAM)
+     - 1.0%
 
 Clocks
 ======
@@ -103,7 +111,7 @@ neighbor's 340 ps and 420 ps input budgets and 340 ps output budget are measured
 reaches the registers, that is from the pin arrival plus the insertion delay below.
 They assume that the registers on port paths lie within 30 ps of that mean at every corner.
 
-.. list-table:: Clock insertion delay, mean arrival at the registers (run 05)
+.. list-table:: Clock insertion delay, mean arrival at the registers (run 06)
    :header-rows: 1
 
    * - clock
@@ -115,15 +123,15 @@ They assume that the registers on port paths lie within 30 ps of that mean at ev
    * - ``clk_core``
      - 841.75 ps
      - 10 ns
-     - 254 ps
-     - 190 ps
-     - 153 ps
+     - 270 ps
+     - 202 ps
+     - 163 ps
    * - ``clk_fabric``
      - 2.5 ns
      - 10 ns
-     - 83 ps
-     - 60 ps
-     - 47 ps
+     - 79 ps
+     - 57 ps
+     - 45 ps
 
 These arrivals include a ``BUFx2`` driving the clock pin, as the constraints set it.
 The Liberty views give the insertion delay without that driver, as ``min_clock_tree_path`` and
@@ -236,7 +244,7 @@ under that lane's pins, and held fixed.
 ``make slice`` reruns that stage on the scan-swapped floorplan, and ``make route`` carries the layout on
 to the final database.
 ``make final-floorplan`` then checks that every register lies in its lane's column and within 2 um of its
-site (run 05: 5,584 registers, all on their sites).
+site (run 06: 5,584 registers, all on their sites).
 
 Hand-off views
 ==============
@@ -301,12 +309,13 @@ The target fails if a view does not read or breaks its check.
      - the floorplan check
 
 The port budgets in the SDC files name a reference register, the one nearest the mean clock arrival at
-all three corners (``clk_core``: ``u_solver.o1_scale[0]$_DFF_P_``, ``clk_fabric``:
-``u_ahb.port_wdata[22]$_DFF_P_`` in run 05).
+all three corners (``clk_core``: ``g_lane[0].u_lane.sample_l1[5]$_DFF_P_``, ``clk_fabric``:
+``u_ahb.port_size[1]$_DFF_P_`` in run 06).
 They read in any SDC reader without files of the sign-off installation.
 The Liberty views leave out the exceptions between the two clocks, which lie inside the macro, so their
 internal checks can only be tighter than sign-off's.
 
-On the layout of run 05 the GDS check fails.
-The M1 and M2 rails and the straps at the die edges, their vias, and the kit's cells in the first and
-last rows reach 5 to 23 nm past the die, and must be kept inside it before the GDS is handed over.
+The core stands inside the die (release figures above), so the rails, the strap ends, their vias
+and the cells' own shapes end inside it.
+The GDS read-back and the floorplan check (``make final-floorplan``, item "die boundary") both find
+every shape of the layout inside the die.
