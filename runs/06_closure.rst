@@ -267,6 +267,20 @@ compares every recorded figure::
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS osmanthus_mhp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+A ``make signoff`` from a clean clone of commit ``f8c55a5`` (the documents of release 1.0 on this
+layout) rebuilt every stage from synthesis and gave the same figures, with the record check passing;
+the lock check was not applicable there only because that clone had no locked limits beside it::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS osmanthus_mhp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   PASS scan-sim
+   PASS reset-sim
+   PASS targets
+   PASS final-floorplan
+
+``make ci`` in another clean clone, as the continuous integration runs it, passed its nine steps in
+about five minutes.
+
 Not checked, or checked in part: DRC ran on the windows that the sign-off command draws (49 of 242),
 the RAMs are black boxes for DRC and LVS, and power and IR drop rest on the RAMs' stated power and
 typical-only Liberty, so they are estimates.
