@@ -525,6 +525,95 @@ every third row of its column, ordered north to south by pipeline stage, and are
 After detailed placement and after routing each must lie within its column and within 2 um of its
 scripted site.
 
+Spare cells
+===========
+
+Release 1.1 carries spare cells, so that a later functional change of a few flip-flops and some tens of
+gates can be made in the metal and via layers alone, with every base layer kept.
+They are grouped in clusters of fourteen spares and one tie cell, abutted in one row.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+     - reason for the size
+   * - DFFHQNx1, DFFHQNx2
+     - 1 each
+     - the register cells of the netlist before scan; the x2 drives a longer net
+   * - INVx2
+     - 2
+     - inverts or drives a few gate inputs at the cluster
+   * - BUFx4
+     - 1
+     - buffers a net that the change lengthens
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - the most common gates of the netlist, at its usual drive
+   * - XOR2x2
+     - 1
+     - the kit's XOR2x1 is wider and slower
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - a gate with a third input where a change needs one
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - constants for the changed logic
+   * - TIELOx1 (the cluster's tie cell)
+     - 1
+     - ties every input of the cluster's spares; not a spare
+
+The cells are LVT, like the flops and most of the logic.
+A cluster is 6.264 um wide and covers 1.691 um2.
+
+The clusters stand on a staggered lattice over the core, with points every 26 um along each lattice row,
+rows 13 um apart and every other row shifted by 13 um.
+Such a lattice leaves no point of the plane farther than a quarter of the point pitch plus half the row
+pitch, 6.5 + 6.5 = 13 um, from a lattice point (Manhattan), for the least number of clusters at that
+distance.
+Each lattice row is closed by a point 6.5 um from the west or east edge of the core where its own points
+end farther from it.
+A point on a RAM or its halo moves to the nearest row piece that holds the cluster, or is dropped where
+that is farther than half the row pitch.
+Beside the RAMs a few places for a register are still more than 14 um from a cluster, and each gets a
+cluster of its own at the nearest row piece, the farthest place first.
+Every site where a scan flop fits, and every slice register, then lies within 14 um of the centre of a
+cluster, so that each register of the design lies within 15 um of one after detailed placement.
+The synchronizer flops (DFFHQNx1, 1.08 um) fit a 1.24 um strip east of the east template RAM that no
+cluster reaches, so they are judged where they are placed.
+On this outline the lattice gives 85 clusters and the RAM edges 4 more, 89 in all, with 1,246 spares
+and 89 tie cells (150.5 um2), 2.25% of the 6,700.6 um2 of logic cells (the netlist after the scan flops
+replace the functional ones, before any buffer is added).
+The bounds are 1.5% and 3%.
+Every lane column and the control field hold clusters, and so do the RAM pin channels, where a cluster
+takes 6.3 um of a 10 um row piece.
+Within 26 um of a register of the routed layout of release 1.1 there are four clusters at the median,
+which is eight spare flip-flops and 48 spare gates for a change there.
+
+Every input of a spare, a flip-flop's D and clock pins included, is on the net of its cluster's own tie
+cell, and every output is left open.
+An input tied low gives each spare a constant output and draws no crossover current, and the spare
+flip-flops take no clock power.
+The clusters are created at the scripted placement before global placement, in rows that the slice
+registers leave free, and are placed FIRM, so that no placement moves them.
+The cells and their tie nets are dont_touch, so that no repair, resizing, buffering or removal takes
+them at any later stage.
+The spare flip-flops' clock pins are on a tie net, so the clock-tree builder finds no sink there, and
+scan stitching takes only the scan flops, so the spares stay off the tree and off the chains.
+The flow's check of unclocked register pins accepts exactly these clock pins.
+
+A metal-only change takes the spares nearest to the logic that it changes, from the spare-cell listing.
+It takes each chosen spare's inputs off the tie net, wires them and the spare's output to the changed
+logic, and routes the changed nets, with every cell and every other wire where it is.
+A spare flip-flop that the change takes gets its clock from the nearest leaf net of the clock tree, and
+the leaf's skew and the new register's setup and hold are timed again at every corner.
+Such a flip-flop is no scan flop and is on no chain.
+Scan can then neither load nor observe it, so the stuck-at faults of the logic that feeds only that
+flip-flop are not detected, and the logic behind it sees an uncontrolled value in test, which ATPG
+treats as unknown.
+The change has to count these faults as lost coverage, or make the flip-flop observable through an
+existing scan flop, and the test coverage figure is stated again for the changed layout.
+
 Power grid
 ==========
 

@@ -126,6 +126,34 @@ set slice_tolerance  2.0
 # registers take at most every third row, so that the stage logic can sit between them
 set slice_row_step   3
 
+# spare cells for metal-only changes: a cluster at each point of a staggered lattice, every
+# spare input on the cluster's own tie-low cell and every output open
+set spare_cells {
+    dff0   DFFHQNx1_ASAP7_75t_L
+    dff1   DFFHQNx2_ASAP7_75t_L
+    inv0   INVx2_ASAP7_75t_L
+    inv1   INVx2_ASAP7_75t_L
+    buf0   BUFx4_ASAP7_75t_L
+    nand0  NAND2x1_ASAP7_75t_L
+    nand1  NAND2x1_ASAP7_75t_L
+    nor0   NOR2x1_ASAP7_75t_L
+    nor1   NOR2x1_ASAP7_75t_L
+    xor0   XOR2x2_ASAP7_75t_L
+    aoi0   AOI21x1_ASAP7_75t_L
+    oai0   OAI21x1_ASAP7_75t_L
+    tiehi0 TIEHIx1_ASAP7_75t_L
+    tielo0 TIELOx1_ASAP7_75t_L
+}
+set spare_tie_cell  TIELOx1_ASAP7_75t_L
+set spare_pitch_x   26.0
+set spare_pitch_y   13.0
+set spare_reach     14.0
+# the narrowest scan flop; the synchronizer flops, narrower still, are checked where they are placed
+set spare_register_width 1.35
+set spare_area_range {0.015 0.03}
+set spare_sites_file    $build_dir/spare_sites.txt
+set spare_clusters_file $build_dir/spare_clusters.txt
+
 # placement
 set place_density   0.62
 set placed_utilization_limit 0.75
@@ -266,10 +294,25 @@ proc read_built_constraints {{refresh 0}} {
     set_mode func
 }
 
+# The spare flops' clock pins are tied low, so they are the only unclocked register pins allowed.
 proc check_constraints {} {
     tee -variable setup_log { check_setup -verbose -unconstrained_endpoints -no_clock }
-    if {[regexp {Warning} $setup_log]} {
-        error "unconstrained or unclocked endpoints"
+    set section ""
+    set faults {}
+    foreach line [split $setup_log \n] {
+        if {[regexp {^Warning: (.*)$} $line -> section]} {
+            if {![string match "*unclocked register/latch pins*" $section]} {
+                lappend faults $section
+            }
+            continue
+        }
+        if {[string trim $line] eq ""} continue
+        if {$section eq "" || ![regexp {^\s+spare_c\d+_dff\d/CLK$} $line]} {
+            lappend faults "$section [string trim $line]"
+        }
+    }
+    if {[llength $faults]} {
+        error "unconstrained or unclocked endpoints:\n[join [lrange $faults 0 9] \n]"
     }
 }
 
