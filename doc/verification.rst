@@ -136,6 +136,28 @@ Own checks
    * - floorplan, pins, chains, layers, slice placement
      - ``ci-floorplan``
      - a DEF with one slice register moved by 3 um
+   * - spare-cell clusters, their tie nets and their reach to the registers
+     - ``ci-floorplan``, ``final-floorplan``
+     - a routed DEF without cluster c000, and one with a spare input taken off its tie net
+
+The spare-cell item of the floorplan check runs on the placed layout in CI and on the routed layout at
+sign-off.
+It takes the clusters from the list that the flow writes when it places the spares, and the roles and
+masters of a cluster from the flow settings.
+A missing or unreadable list fails the item, as does an incomplete cluster, a cell with another master
+or a spare of a cluster that the list does not name.
+Each cluster must hold at least two flip-flops and one each of an inverter, a buffer, a 2-input NAND,
+NOR and XOR, an AOI21, an OAI21, a tie-high and a tie-low cell.
+The signal inputs of the spares are on the cluster's tie net, which the cluster's tie cell alone drives,
+and no spare output reaches another pin.
+The distance from each register other than the spares to the nearest cluster is measured Manhattan from
+the register's centre to the centre of the cluster's cells and held to the limit of the Osmanthus-MHP
+specification, section Spare cells.
+Each lane column and the control field must hold at least one cluster.
+The item prints the number of clusters, spare cells and tie cells with their area, the farthest register
+and the clusters in each column.
+A FIRM cell is written to the DEF as FIXED, so the item can only show that no spare is PLACED, where a
+later stage could move it.
 
 The faults are listed in the sign-off configuration and planted by the sign-off command in a copy of the
 project.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the placed osmanthus_mhp against its floorplan, pin, macro, scan and slice rules."""
+"""Check the placed osmanthus_mhp against its floorplan, pin, macro, scan, slice and spare-cell rules."""
 
 import argparse
 import math
@@ -14,11 +14,39 @@ DESIGN = os.environ.get("DESIGN", "osmanthus_mhp")
 BUILD = Path(os.environ.get("BUILD_DIR", REPO / "build" / DESIGN))
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"))
 LAYER = re.compile(r"^M\d$")
+SPARE = re.compile(r"^spare_(c\d{3})_(\w+)$")
+
+# the specification's reach from every register to the nearest spare cluster, Manhattan
+SPARE_REACH = 15.0
+
+# functions that every cluster must offer, by master prefix and least count
+SPARE_FUNCTIONS = (
+    ("flip-flop", ("DFF", "SDF"), 2),
+    ("inverter", ("INV",), 1),
+    ("buffer", ("BUF",), 1),
+    ("2-input NAND", ("NAND2x",), 1),
+    ("2-input NOR", ("NOR2x",), 1),
+    ("2-input XOR", ("XOR2x",), 1),
+    ("AOI21", ("AOI21x",), 1),
+    ("OAI21", ("OAI21x",), 1),
+    ("tie-high", ("TIEHI",), 1),
+    ("tie-low", ("TIELO",), 1),
+)
 
 
 def tcl_settings(path):
     settings = {}
-    for line in path.read_text().splitlines():
+    lines = iter(path.read_text().splitlines())
+    for line in lines:
+        match = re.match(r"^set\s+(\w+)\s+\{([^}]*)$", line)
+        if match:
+            words = match.group(2).split()
+            for line in lines:
+                words += line.split("}")[0].split()
+                if "}" in line:
+                    break
+            settings[match.group(1)] = " ".join(words)
+            continue
         match = re.match(r"^set\s+(\w+)\s+(\{[^}]*\}|[^\s\[$]\S*)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
@@ -41,7 +69,7 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 master = words[1]
-                cells[master] = {"size": (0.0, 0.0), "class": "", "outputs": set()}
+                cells[master] = {"size": (0.0, 0.0), "class": "", "outputs": set(), "inputs": set()}
             elif master is None:
                 continue
             elif words[0] == "CLASS" and pin is None:
@@ -50,9 +78,16 @@ def read_lefs(paths):
                 cells[master]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
-            elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
-                cells[master]["outputs"].add(pin)
+                direction = use = None
+            elif words[0] == "DIRECTION" and pin:
+                direction = words[1]
+                if direction == "OUTPUT":
+                    cells[master]["outputs"].add(pin)
+            elif words[0] == "USE" and pin:
+                use = words[1]
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                if direction == "INPUT" and use not in ("POWER", "GROUND"):
+                    cells[master]["inputs"].add(pin)
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == master:
                 master = None
@@ -260,17 +295,17 @@ class Report:
         self.failures = 0
         self.checks = 0
 
-    def check(self, name, faults, summary):
+    def check(self, name, faults, summary, details=()):
         self.checks += 1
+        print(f"{'FAIL' if faults else 'PASS'} {name}: {summary}")
+        for line in details:
+            print(f"     {line}")
         if faults:
             self.failures += 1
-            print(f"FAIL {name}: {summary}")
             for fault in faults[:10]:
                 print(f"     {fault}")
             if len(faults) > 10:
                 print(f"     and {len(faults) - 10} more")
-        else:
-            print(f"PASS {name}: {summary}")
 
 
 def read_geometry(path):
@@ -289,6 +324,32 @@ def read_geometry(path):
     return geometry
 
 
+def read_clusters(path):
+    """Lattice point of each listed spare cluster, and the faults of the file."""
+    clusters, faults = {}, []
+    try:
+        lines = path.read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        return clusters, [f"cannot read the cluster list {path}: {error}"]
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if len(words) != 4 or words[0] != "cluster" or not re.fullmatch(r"c\d{3}", words[1]):
+                raise ValueError
+            point = (float(words[2]), float(words[3]))
+        except ValueError:
+            faults.append(f"{path.name} line {number} not understood: {line.strip()}")
+            continue
+        if words[1] in clusters:
+            faults.append(f"{path.name} lists {words[1]} twice")
+        clusters[words[1]] = point
+    if not clusters:
+        faults.append(f"{path} lists no cluster")
+    return clusters, faults
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -301,6 +362,7 @@ def main():
     parser.add_argument("--geometry", type=Path, default=BUILD / "floorplan_geometry.txt")
     parser.add_argument("--pins", type=Path, default=REPO / "pins" / f"{DESIGN}.pins")
     parser.add_argument("--sites", type=Path, default=BUILD / "slice_sites.txt")
+    parser.add_argument("--clusters", type=Path, default=BUILD / "spare_clusters.txt")
     arguments = parser.parse_args()
 
     settings = tcl_settings(arguments.config)
@@ -614,6 +676,130 @@ def main():
         if share > column_limit:
             faults.append(f"lane {lane} column at {100 * share:.1f}% of {free:.0f} um2")
     report.check("lane columns", faults, f"local utilization by lane {' '.join(summary)}% (limit {100 * column_limit:.0f}%)")
+
+    # spare cells
+    clusters, faults = read_clusters(arguments.clusters)
+    roles = settings.get("spare_cells", "").split()
+    tie_master = settings.get("spare_tie_cell")
+    if not roles or len(roles) % 2 or not tie_master:
+        faults.append(f"{arguments.config.name} gives no spare_cells as role and master pairs, or no spare_tie_cell")
+    plan = {"tie": tie_master, **dict(zip(roles[::2], roles[1::2]))}
+    members = defaultdict(dict)
+    for name in design.components:
+        match = SPARE.match(name)
+        if match:
+            members[match.group(1)][match.group(2)] = name
+    for cluster in sorted(set(members) - set(clusters)):
+        faults.append(f"cluster {cluster} has {len(members[cluster])} cells in the layout but is not listed")
+
+    centres = {}
+    for cluster in sorted(clusters):
+        cluster_cells = members.get(cluster, {})
+        if not cluster_cells:
+            faults.append(f"cluster {cluster} is listed but not in the layout")
+            continue
+        for role, master in plan.items():
+            name = f"spare_{cluster}_{role}"
+            if role not in cluster_cells:
+                faults.append(f"{name} is missing")
+            elif design.components[name]["master"] != master:
+                faults.append(f"{name} is {design.components[name]['master']}, not {master}")
+        for role in sorted(set(cluster_cells) - set(plan)):
+            faults.append(f"{cluster_cells[role]} has no role in spare_cells")
+        spares = [name for role, name in sorted(cluster_cells.items()) if role != "tie"]
+        for function, prefixes, least in SPARE_FUNCTIONS:
+            count = sum(1 for name in spares if design.components[name]["master"].startswith(prefixes))
+            if count < least:
+                faults.append(f"cluster {cluster} holds {count} {function}, at least {least} needed")
+
+        net = f"spare_{cluster}_lo"
+        tie = f"spare_{cluster}_tie"
+        expected = set()
+        if "tie" in cluster_cells:
+            drivers = cells[design.components[tie]["master"]]["outputs"]
+            expected |= {(tie, pin) for pin in drivers}
+            if not any(connections[tie].get(pin) == net for pin in drivers):
+                faults.append(f"{tie} does not drive {net}")
+        for name in spares:
+            master = cells[design.components[name]["master"]]
+            for pin in sorted(master["inputs"]):
+                expected.add((name, pin))
+                found = connections[name].get(pin)
+                if found != net:
+                    faults.append(f"{name} {pin} is on {f'net {found}' if found else 'no net'}, not on {net}")
+            for pin in sorted(master["outputs"]):
+                found = connections[name].get(pin)
+                if found and len(design.nets[found]) > 1:
+                    faults.append(f"{name} {pin} drives net {found}")
+        if net not in design.nets:
+            faults.append(f"tie net {net} is missing")
+        else:
+            others = [f"{inst} {pin}" for inst, pin in design.nets[net] if (inst, pin) not in expected]
+            if others:
+                faults.append(f"tie net {net} also reaches {', '.join(others[:4])}"
+                              f"{f' and {len(others) - 4} more' if len(others) > 4 else ''}")
+
+        # the DEF writer gives a FIRM cell as FIXED, so only a PLACED spare shows one that a stage may move
+        for name in cluster_cells.values():
+            if design.components[name]["status"] not in ("FIXED", "FIRM"):
+                faults.append(f"{name} is {design.components[name]['status']}, not FIRM")
+        boxes = [box(name) for name in cluster_cells.values()]
+        centres[cluster] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+
+    # figures for the run record
+    spare_count = tie_count = 0
+    spare_area = tie_area = 0.0
+    for cluster_cells in members.values():
+        for role, name in cluster_cells.items():
+            width, height = cells[design.components[name]["master"]]["size"]
+            if role == "tie":
+                tie_count += 1
+                tie_area += width * height
+            else:
+                spare_count += 1
+                spare_area += width * height
+
+    # reach from every register
+    registers = [name for name, component in design.components.items()
+                 if component["master"].startswith(("SDF", "DFF")) and not SPARE.match(name)]
+    farthest = (0.0, None, None)
+    if not registers:
+        faults.append("no registers in the layout")
+    if not centres:
+        faults.append("no listed cluster in the layout")
+    for name in registers if centres else []:
+        x0, y0, x1, y1 = box(name)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        distance, cluster = min((abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in centres.items())
+        if distance > farthest[0]:
+            farthest = (distance, name, cluster)
+        if distance > SPARE_REACH:
+            faults.append(f"register {name} is {distance:.2f} um from the nearest cluster {cluster}")
+
+    # clusters by lane column and control field
+    columns = {f"lane {lane} column": 0 for lane in sorted(lanes)}
+    columns["control field"] = 0
+    for cx, _ in centres.values():
+        lane = next((lane for lane, (low, high) in lanes.items() if low <= cx < high), None)
+        if lane is not None:
+            columns[f"lane {lane} column"] += 1
+        elif control_x <= cx <= geometry["control"][1]:
+            columns["control field"] += 1
+    for column, count in columns.items():
+        if count == 0:
+            faults.append(f"no cluster in the {column}")
+
+    details = [f"clusters by lane column {min(lanes)} to {max(lanes)}: "
+               f"{' '.join(str(columns[f'lane {lane} column']) for lane in sorted(lanes))}, "
+               f"control field {columns['control field']}"]
+    reach = "not measured"
+    if farthest[1]:
+        reach = f"at most {farthest[0]:.2f} um from a cluster (limit {SPARE_REACH} um)"
+        details.append(f"farthest register {farthest[1]}, {farthest[0]:.2f} um from cluster {farthest[2]}")
+    report.check("spare cells", faults,
+                 f"{len(centres)} clusters ({len(clusters)} listed), {spare_count} spare cells of {spare_area:.1f} um2 "
+                 f"and {tie_count} tie cells of {tie_area:.1f} um2, {len(registers)} registers {reach}", details)
 
     # every shape inside the die
     text = Path(arguments.def_file).read_text()

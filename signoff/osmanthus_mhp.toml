@@ -133,3 +133,16 @@ build = "make build/osmanthus_mhp/osmanthus_mhp_TT.lib -o build/osmanthus_mhp/13
 command = "make build/osmanthus_mhp/views_read/macro -o build/osmanthus_mhp/13_fill.odb -o build/osmanthus_mhp/13_fill.def"
 says = "VIEW FAIL read_liberty"
 needs = ["build/osmanthus_mhp/13_fill.odb", "build/osmanthus_mhp/13_fill.def"]
+
+# a spare cluster that is missing or has an open input fails the floorplan check
+[[fault]]
+name = "removed_spare_cluster"
+build = "python3 tests/faults/remove_spare_cluster.py build/osmanthus_mhp/13_fill.def"
+command = "make final-floorplan"
+says = "FAIL spare cells"
+
+[[fault]]
+name = "open_spare_input"
+build = "python3 tests/faults/open_spare_input.py build/osmanthus_mhp/13_fill.def"
+command = "make final-floorplan"
+says = "FAIL spare cells"
