@@ -166,6 +166,7 @@ foreach channel [list stdout $handle] {
 
 # placed cells by origin, from the names that each stage gives its cells
 set census [dict create]
+set census_area [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -174,6 +175,10 @@ foreach inst [$block getInsts] {
         set kind "tap cells"
     } elseif {[string match FILLER* [$master getName]]} {
         continue
+    } elseif {[regexp {^spare_c[0-9]+_tie$} [$inst getName]]} {
+        set kind "spare tie cells"
+    } elseif {[regexp {^spare_c[0-9]+_} [$inst getName]]} {
+        set kind "spare cells"
     } elseif {[regexp {^clkbuf_} [$inst getName]]} {
         set kind "clock tree buffers"
     } elseif {[regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -186,13 +191,35 @@ foreach inst [$block getInsts] {
         set kind "logic cells"
     }
     dict incr census $kind
+    set area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron]) ** 2}]
+    dict set census_area $kind [expr {[dict exists $census_area $kind] ? [dict get $census_area $kind] + $area : $area}]
+}
+
+# leakage of the spares at TT, with every input at its tied value
+set spares [get_cells -quiet spare_c*]
+set spare_leakage 0.0
+set reported 0
+if {[llength $spares]} {
+    tee -variable power_log [list report_power -scene TT -instances $spares -digits 9]
+    foreach line [split $power_log \n] {
+        set number {([-0-9.]+e[-+][0-9]+)}
+        if {[regexp "^\\s*$number\\s+$number\\s+$number\\s+$number\\s+(spare_\\S+)\\s*\$" $line -> internal switching leakage total name]} {
+            set spare_leakage [expr {$spare_leakage + $leakage}]
+            incr reported
+        }
+    }
+    if {$reported != [llength $spares]} {
+        error "report_power gave $reported of [llength $spares] spares"
+    }
 }
 foreach channel [list stdout $handle] {
     puts $channel ""
+    puts $channel [format "%-22s %8s %10s" cells count "area um2"]
     dict for {kind count} $census {
-        puts $channel [format "%-22s %8d" $kind $count]
+        puts $channel [format "%-22s %8d %10.1f" $kind $count [dict get $census_area $kind]]
     }
     puts $channel [format "%-22s %8d" "placed cells" [tcl::mathop::+ {*}[dict values $census]]]
+    puts $channel [format "spare leakage at TT     %8.2f uW" [expr {$spare_leakage * 1e6}]]
 }
 close $handle
 
