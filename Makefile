@@ -55,8 +55,8 @@ synth: $(NETLIST)
 # layout stages: number, name, script and input
 STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch detail_place \
     cts global_route detail_route eco fill
-VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl flow/sdc_views.tcl flow/read_views.tcl \
-    flow/read_gds.py scripts/scan_chains.py
+VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl flow/view_parasitics.tcl flow/sdc_views.tcl \
+    flow/read_views.tcl flow/read_gds.py scripts/scan_chains.py
 CHECK_SCRIPTS := scripts/check_floorplan.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
 REPORT_SCRIPTS := flow/hold_breakdown.tcl flow/picture.py
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS) $(REPORT_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
@@ -140,18 +140,29 @@ $(BUILD_DIR)/$(DESIGN)_$(1).lib $(BUILD_DIR)/$(DESIGN)_$(1).spef &: $(STAMPS)/ti
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
-# each mode's constraints with the clock arrivals of the final layout resolved
+# parasitics of the final DEF for the constraint views, from the open extractor that sign-off runs
+RCX = openroad -no_init -no_splash -exit -threads $(THREADS)
+VIEW_PARASITICS := $(FINAL)_rcx.spef
+
+$(STAMPS)/view_parasitics.sha256: $(FINAL_DEF) flow/view_parasitics.tcl $(FLOW_SHARED) FORCE
+	$(call write_stamp,$(RCX))
+
+$(VIEW_PARASITICS): $(STAMPS)/view_parasitics.sha256
+	$(call run_logged,IN_DEF=$(FINAL_DEF) OUT_SPEF=$@ $(RCX) flow/view_parasitics.tcl,15_parasitics)
+
+# each mode's constraints with the clock arrivals of the final layout resolved, one session for
+# each corner with that corner's libraries alone, as sign-off reads them
 VIEW_MODES := func shift
-SDC_VIEWS := $(VIEW_MODES:%=$(BUILD_DIR)/$(DESIGN)_%.sdc)
+SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(BUILD_DIR)/$(DESIGN)_$(mode)_%.sdc))
 
 define sdc_view
-$(STAMPS)/sdc_$(1).sha256: $(FINAL).odb flow/sdc_views.tcl $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk FORCE
-	$$(call write_stamp,$(PNR) $(1))
+$(STAMPS)/sdc_$(1)_$(2).sha256: $(FINAL).odb $(VIEW_PARASITICS) flow/sdc_views.tcl $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk FORCE
+	$$(call write_stamp,$(PNR) $(1) $(2))
 
-$(BUILD_DIR)/$(DESIGN)_$(1).sdc $(BUILD_DIR)/$(DESIGN)_$(1)_applied.sdc &: $(STAMPS)/sdc_$(1).sha256
-	$$(call run_logged,IN_DB=$(FINAL).odb VIEW_MODE=$(1) $(PNR) flow/sdc_views.tcl,15_sdc_$(1))
+$(BUILD_DIR)/$(DESIGN)_$(1)_$(2).sdc $(BUILD_DIR)/$(DESIGN)_$(1)_$(2)_applied.sdc &: $(STAMPS)/sdc_$(1)_$(2).sha256
+	$$(call run_logged,IN_DB=$(FINAL).odb IN_SPEF=$(VIEW_PARASITICS) VIEW_MODE=$(1) VIEW_CORNER=$(2) $(PNR) flow/sdc_views.tcl,15_sdc_$(1)_$(2))
 endef
-$(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,$(mode))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_view,$(mode),$(corner)))))
 
 SCAN_LISTING := $(BUILD_DIR)/$(DESIGN).scan
 $(SCAN_LISTING): $(BUILD_DIR)/$(DESIGN).v scripts/scan_chains.py scripts/scan_sim.py
@@ -177,6 +188,15 @@ $(VIEWS_READ)/gds: $(GDS_FILE) $(FINAL_DEF) flow/read_gds.py
 route: $(FINAL_DEF)
 gds: $(GDS_FILE)
 views: $(HANDOFF_VIEWS) $(VIEWS_READ)/macro $(VIEWS_READ)/netlist $(VIEWS_READ)/gds
+
+# The port budgets of each constraint view against the sign-off run at the same corner. It reads
+# the sign-off folder, so it runs after the sign-off command, among the own checks.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+
+views-budgets:
+	VIEW_PART=budgets SIGNOFF_DIR=$(SIGNOFF_DIR) $(PNR) flow/read_views.tcl
+
+.PHONY: views-budgets
 
 # testbench in the simulator, outside sign-off
 BENCH_DIR := $(BUILD_DIR)/bench
@@ -221,7 +241,7 @@ early: $(PLACED).def
 
 # the sign-off command, then the project's own checks on the final layout, each run whatever the others gave
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-sim reset-sim targets final-floorplan
+OWN_CHECKS := scan-sim reset-sim targets final-floorplan views-budgets
 
 final-floorplan:
 	IN_DB=$(FINAL).odb IN_DEF=$(FINAL_DEF) python3 scripts/check_floorplan.py

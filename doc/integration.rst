@@ -289,11 +289,15 @@ The target fails if a view does not read or breaks its check.
        the three agree
      - read into that session before the Liberty view is written
    * - SDC
-     - ``osmanthus_mhp_func.sdc``, ``osmanthus_mhp_shift.sdc``
-     - the signed-off constraints evaluated on the final layout with the SS, TT and FF libraries, and
-       written with every list and clock reference resolved and the comments kept (``flow/sdc_views.tcl``)
+     - ``osmanthus_mhp_func_SS.sdc``, ``_func_TT.sdc``, ``_func_FF.sdc``, ``_shift_SS.sdc``,
+       ``_shift_TT.sdc``, ``_shift_FF.sdc``
+     - the signed-off constraints evaluated on the final layout in one session for each mode and
+       corner, with that corner's libraries alone and the parasitics that sign-off extracts from the
+       final DEF (``flow/view_parasitics.tcl``), and written with every list and clock reference
+       resolved and the comments kept (``flow/sdc_views.tcl``)
      - on the linked netlist with every warning counted, then compared with the constraints that the
-       signed-off files set on the layout
+       signed-off files set on the layout at that corner, and after sign-off against its reference
+       registers (``make views-budgets``)
    * - scan listing
      - ``osmanthus_mhp.scan``
      - traced from the final netlist (``scripts/scan_chains.py``): each chain's ports, clock, length and
@@ -308,12 +312,27 @@ The target fails if a view does not read or breaks its check.
      - in the repository
      - the floorplan check
 
-The port budgets in the SDC files name a reference register, the one nearest the mean clock arrival at
-all three corners (``clk_core``: ``g_lane[0].u_lane.sample_l1[5]$_DFF_P_``, ``clk_fabric``:
-``u_ahb.port_size[1]$_DFF_P_`` in run 06).
-They read in any SDC reader without files of the sign-off installation.
 The Liberty views leave out the exceptions between the two clocks, which lie inside the macro, so their
 internal checks can only be tighter than sign-off's.
+
+Constraints by corner
+---------------------
+
+A chip times each corner and mode with its own file, ``osmanthus_mhp_func_SS.sdc`` for the functional
+mode at SS, ``osmanthus_mhp_shift_FF.sdc`` for scan shift at FF, and so on.
+The port budgets of a file count from one reference register for each clock, the register nearest the
+mean clock arrival at that file's corner.
+Sign-off reads the constraints one corner at a time and picks this register again at each corner, and
+the register nearest the mean at one corner can lie more than a picosecond from the mean at another.
+A file used at another corner than its own would therefore move every port budget of the clock against
+the figures that sign-off used.
+Each file is resolved with its corner's libraries alone and on the parasitics that sign-off extracts,
+and its header lists each reference register with the clock arrival there in ps.
+Where several registers lie equally near the mean, the file may name another register than sign-off,
+whose clock arrives at sign-off within 1 ps of sign-off's own.
+``make views-budgets`` runs after the sign-off command and fails where a file's reference register or its
+clock arrival lies more than 1 ps from sign-off's at that corner.
+The files read in any SDC reader without files of the sign-off installation.
 
 The core stands inside the die (release figures above), so the rails, the strap ends, their vias
 and the cells' own shapes end inside it.

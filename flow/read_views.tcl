@@ -29,6 +29,116 @@ proc die_of_def {path} {
     lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($units)} }
 }
 
+# Each constraint view's port budgets against the sign-off run at its corner. The reference
+# register may differ from sign-off's where several lie equally near the mean, so a register
+# is judged by its clock arrival at sign-off, in ps.
+if {$part eq "budgets"} {
+    set signoff_dir [env_or SIGNOFF_DIR build/signoff/$design]
+    set tolerance 1.0
+    set failures {}
+    foreach mode $modes {
+        foreach corner $corners {
+            set where "budgets $mode $corner"
+
+            # sign-off's reference registers and the clock arrival at every register
+            set report $signoff_dir/timing/$mode/$corner/sta.tsv
+            if {![file exists $report]} {
+                fail "$where: no sign-off timing report $report"
+            }
+            set signoff_pins {}
+            set signoff_arrivals {}
+            set handle [open $report]
+            while {[gets $handle line] >= 0} {
+                set fields [split $line \t]
+                if {[lindex $fields 0] ni {reference sink}} continue
+                lassign $fields kind clock pin time
+                if {[llength $fields] != 4 || ![string is double -strict $time]} {
+                    fail "$where: unparsed line in $report: $line"
+                }
+                dict set signoff_arrivals $clock $pin [expr {1000 * $time}]
+                if {$kind eq "reference"} {
+                    dict set signoff_pins $clock $pin
+                }
+            }
+            close $handle
+            if {![dict size $signoff_pins]} {
+                fail "$where: $report names no reference register"
+            }
+
+            # the view's reference registers, their arrivals and the port delays that use them
+            set sdc $build_dir/${design}_${mode}_$corner.sdc
+            if {![file exists $sdc]} {
+                fail "$where: no constraint view $sdc"
+            }
+            set handle [open $sdc]
+            set lines [split [read $handle] \n]
+            close $handle
+            set label [lsearch -regexp $lines {^# clock arrival at the reference pins, ps at }]
+            if {$label < 0} {
+                fail "$where: $sdc gives no clock arrival at its reference pins"
+            }
+            set resolved_at [lindex [lindex $lines $label] end]
+            if {$resolved_at ne $corner} {
+                lappend failures "$where: [file tail $sdc] is resolved at $resolved_at"
+            }
+            set view_pins {}
+            foreach line [lrange $lines $label+1 end] {
+                if {![string match "# *" $line]} break
+                set entry [string range $line 2 end]
+                if {[catch {llength $entry} count] || $count != 3 || ![string is double -strict [lindex $entry 2]]} {
+                    fail "$where: unparsed line in $sdc: $line"
+                }
+                dict set view_pins [lindex $entry 0] [lrange $entry 1 2]
+            }
+            set delay_pins {}
+            foreach line [lsearch -all -inline -regexp $lines {^set_(input|output)_delay }] {
+                if {![regexp {\-clock (\S+) -reference_pin \[get_pins (\{[^\}]*\}|\S+)\]} $line -> clock pin]} {
+                    lappend failures "$where: a port delay counts from no register: [string range $line 0 100]"
+                    continue
+                }
+                dict set delay_pins $clock [lindex $pin 0] 1
+            }
+
+            foreach clock [lsort -unique [concat [dict keys $signoff_pins] [dict keys $view_pins] [dict keys $delay_pins]]] {
+                if {![dict exists $signoff_pins $clock] || ![dict exists $view_pins $clock]} {
+                    lappend failures "$where: $clock has a reference register in only one of sign-off and [file tail $sdc]"
+                    continue
+                }
+                set signoff_pin [dict get $signoff_pins $clock]
+                set signoff_time [dict get $signoff_arrivals $clock $signoff_pin]
+                lassign [dict get $view_pins $clock] view_pin view_time
+                set problems [llength $failures]
+                if {![dict exists $delay_pins $clock] || [dict keys [dict get $delay_pins $clock]] ne [list $view_pin]} {
+                    lappend failures "$where: the port delays of $clock do not all count from $view_pin"
+                }
+                if {abs($view_time - $signoff_time) > $tolerance} {
+                    lappend failures [format "%s: %s counts from %s at %.3f ps, sign-off from %s at %.3f ps" \
+                        $where $clock $view_pin $view_time $signoff_pin $signoff_time]
+                }
+                if {![dict exists $signoff_arrivals $clock $view_pin]} {
+                    lappend failures "$where: sign-off gives no arrival of $clock at $view_pin"
+                    continue
+                }
+                set apart [expr {[dict get $signoff_arrivals $clock $view_pin] - $signoff_time}]
+                if {abs($apart) > $tolerance} {
+                    lappend failures [format "%s: %s at %s arrives %+.3f ps from sign-off's reference %s at sign-off" \
+                        $where $clock $view_pin $apart $signoff_pin]
+                }
+                if {[llength $failures] == $problems} {
+                    set register [expr {$view_pin eq $signoff_pin ? "the same register" :
+                        [format "%s, %+.3f ps from it at sign-off" $signoff_pin $apart]}]
+                    puts [format "VIEW PASS %s: %s from %s at %.3f ps, sign-off at %.3f ps from %s" \
+                        $where $clock $view_pin $view_time $signoff_time $register]
+                }
+            }
+        }
+    }
+    foreach failure $failures {
+        puts "VIEW FAIL $failure"
+    }
+    exit [expr {[llength $failures] > 0}]
+}
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $ram_lefs] {
     read_lef $lef
@@ -147,31 +257,33 @@ link_design $design
 puts "VIEW PASS netlist: [llength [get_cells *]] instances linked"
 
 foreach mode $modes {
-    set sdc $build_dir/${design}_$mode.sdc
-    set handle [open $sdc]
-    set text [read $handle]
-    close $handle
-    if {[regexp -line {^.*(\msource\M|/opt/|at_mean_arrival).*$} $text line]} {
-        fail "$sdc depends on another file: $line"
-    }
-    link_design $design
-    read_quietly [list read_sdc $sdc]
-
-    # The file must set what the signed-off constraints set on the layout. That session had
-    # every corner's libraries, so a library name and a repeated line there are no difference.
-    set written $build_dir/${design}_${mode}_read.sdc
-    write_sdc -no_timestamp $written
-    foreach path [list $written $build_dir/${design}_${mode}_applied.sdc] {
-        set handle [open $path]
-        set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*(#|$)}]
-        lappend applied [lsort -unique [regsub -all {\-library \S+ } $lines ""]]
+    foreach corner $corners {
+        set sdc $build_dir/${design}_${mode}_$corner.sdc
+        set handle [open $sdc]
+        set text [read $handle]
         close $handle
+        if {[regexp -line {^.*(\msource\M|/opt/|at_mean_arrival).*$} $text line]} {
+            fail "$sdc depends on another file: $line"
+        }
+        link_design $design
+        read_quietly [list read_sdc $sdc]
+
+        # The file must set what the signed-off constraints set on the layout at its corner. The
+        # netlist is linked on the slow libraries here, so a library name is no difference.
+        set written $build_dir/${design}_${mode}_${corner}_read.sdc
+        write_sdc -no_timestamp $written
+        foreach path [list $written $build_dir/${design}_${mode}_${corner}_applied.sdc] {
+            set handle [open $path]
+            set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*(#|$)}]
+            lappend applied [lsort -unique [regsub -all {\-library \S+ } $lines ""]]
+            close $handle
+        }
+        if {[lindex $applied 0] ne [lindex $applied 1]} {
+            fail "$sdc sets other constraints than the signed-off ones ($written)"
+        }
+        set applied {}
+        puts "VIEW PASS SDC $mode $corner: [regexp -all -line {^\s*set_(false_path|max_delay|case_analysis)} $text] exceptions"
     }
-    if {[lindex $applied 0] ne [lindex $applied 1]} {
-        fail "$sdc sets other constraints than the signed-off ones ($written)"
-    }
-    set applied {}
-    puts "VIEW PASS SDC $mode: [regexp -all -line {^\s*set_(false_path|max_delay|case_analysis)} $text] exceptions"
 }
 
 # scan listing against the netlist

@@ -1,18 +1,25 @@
 source [file join [file dirname [info script]] config.tcl]
 set in_db   [env_or IN_DB $build_dir/13_fill.odb]
 set mode    [env_or VIEW_MODE func]
+set corner  [env_or VIEW_CORNER SS]
 set sdc_in  [dict get [list func $sdc_func shift $sdc_shift] $mode]
-set sdc_out $build_dir/${design}_$mode.sdc
+set sdc_out $build_dir/${design}_${mode}_$corner.sdc
 
-# every sign-off corner in one session, so that a reference pin suits all of them
-read_corner_libraries {SS TT FF}
+# Sign-off reads the constraints one corner at a time, and the nearest register to the mean
+# differs between corners, so each corner's file is resolved with only its libraries loaded.
+read_corner_libraries [list $corner]
 read_db $in_db
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+
+# The layout tool's own extraction put register clock arrivals up to a picosecond away from
+# sign-off's, which moves the register nearest the mean, so the budgets are resolved on the
+# open extractor's parasitics of the final DEF, the ones that sign-off times.
+read_spef [env_or IN_SPEF $build_dir/13_fill_rcx.spef]
 set ::clock_tree_built 1
 
 namespace eval resolve {
     variable written {}
     variable origin {}
+    variable references {}
     variable getters {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks}
     variable setters {
         create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_groups
@@ -68,6 +75,11 @@ namespace eval resolve {
         proc ::$command args [string map [list @ $command] {
             if {[info level] == 1} {
                 lappend ::resolve::written [join [concat @ [lmap arg $args { ::resolve::word $arg }]]]
+                set at [lsearch -exact $args -reference_pin]
+                if {$at >= 0} {
+                    set clock [lindex $args [lsearch -exact $args -clock]+1]
+                    dict lappend ::resolve::references $clock [lindex $args $at+1]
+                }
             }
             uplevel 1 [list ::resolve::real_@ {*}$args]
         }]
@@ -80,7 +92,8 @@ set lines [split [string trimright [read $handle]] \n]
 close $handle
 
 set output [list [lindex $lines 0] \
-    "# resolved on the routed layout: each reference pin is the register nearest the mean clock arrival at SS, TT and FF"]
+    "# resolved on the routed layout at $corner: each reference pin is the register nearest the mean clock arrival"]
+set header_end [llength $output]
 set comments {}
 set carried 0
 set command ""
@@ -111,9 +124,28 @@ foreach line [lrange $lines 1 end] {
 lappend output "" "# clock trees built" "set_propagated_clock \[all_clocks\]"
 set_propagated_clock [all_clocks]
 
+# clock arrival at each reference pin, midway between early and late as sign-off takes it
+set arrivals [list "# clock arrival at the reference pins, ps at $corner"]
+dict for {clock pins} $resolve::references {
+    set pins [lsort -unique $pins]
+    if {[llength $pins] != 1} {
+        error "$clock has the reference pins [lmap pin $pins { get_full_name $pin }]"
+    }
+    set pin [lindex $pins 0]
+    set clock_object [lindex [get_clocks $clock] 0]
+    set rise [sta::time_sta_ui [lindex [$clock_object waveform] 0]]
+    with_output_to_variable report [list report_arrival -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late] ||
+        ![string is double -strict $early] || ![string is double -strict $late]} {
+        error "no rising arrival of $clock at [get_full_name $pin]:\n$report"
+    }
+    lappend arrivals "# [list $clock [get_full_name $pin] [format %.3f [expr {($early + $late) / 2 - $rise}]]]"
+}
+set output [linsert $output $header_end {*}$arrivals]
+
 set handle [open $sdc_out w]
 puts $handle [join $output \n]
 close $handle
 
 # the same constraints as the tool applies them, for the read-back to compare with
-write_sdc -no_timestamp $build_dir/${design}_${mode}_applied.sdc
+write_sdc -no_timestamp $build_dir/${design}_${mode}_${corner}_applied.sdc

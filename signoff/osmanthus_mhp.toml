@@ -146,3 +146,13 @@ name = "open_spare_input"
 build = "python3 tests/faults/open_spare_input.py build/osmanthus_mhp/13_fill.def"
 command = "make final-floorplan"
 says = "FAIL spare cells"
+
+# A constraint view resolved at another corner fails the budget check against sign-off. The check
+# reads a sign-off run's timing reports, which the run in progress keeps out of this copy, so the
+# command makes a slack run of its own on the copy first.
+[[fault]]
+name = "budgets_at_wrong_corner"
+build = "cp build/osmanthus_mhp/osmanthus_mhp_func_SS.sdc build/osmanthus_mhp/osmanthus_mhp_func_FF.sdc"
+command = "signoff run signoff/osmanthus_mhp.toml -j 4 --only slack --out build/signoff/budgets > build/signoff_budgets.log || true; make views-budgets SIGNOFF_DIR=build/signoff/budgets"
+says = "VIEW FAIL budgets func FF: clk_core counts from"
+needs = ["build/osmanthus_mhp/13_fill.def"]
