@@ -56,7 +56,7 @@ synth: $(NETLIST)
 STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch detail_place \
     cts global_route detail_route eco fill
 VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl flow/view_parasitics.tcl flow/sdc_views.tcl \
-    flow/read_views.tcl flow/read_gds.py scripts/scan_chains.py
+    flow/spare_listing.tcl flow/read_views.tcl flow/read_gds.py scripts/scan_chains.py
 CHECK_SCRIPTS := scripts/check_floorplan.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
 REPORT_SCRIPTS := flow/hold_breakdown.tcl flow/picture.py
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS) $(REPORT_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
@@ -168,8 +168,18 @@ SCAN_LISTING := $(BUILD_DIR)/$(DESIGN).scan
 $(SCAN_LISTING): $(BUILD_DIR)/$(DESIGN).v scripts/scan_chains.py scripts/scan_sim.py
 	$(call run_logged,python3 scripts/scan_chains.py --netlist $< --out $@ --cells $(PLATFORM_DIR)/verilog/stdcell,15_scan)
 
+# spare cells of the final layout for metal-only changes
+SPARE_LISTING := $(BUILD_DIR)/$(DESIGN).spares
+
+$(STAMPS)/spares.sha256: $(FINAL).odb flow/spare_listing.tcl $(FLOW_SHARED) tools/tools.mk FORCE
+	$(call write_stamp,$(PNR))
+
+$(SPARE_LISTING): $(STAMPS)/spares.sha256
+	$(call run_logged,IN_DB=$(FINAL).odb OUT_LISTING=$@ $(PNR) flow/spare_listing.tcl,15_spares)
+
 # every view read back as it will be read at integration
-HANDOFF_VIEWS := $(GDS_FILE) $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).v $(TIMING_VIEWS) $(SDC_VIEWS) $(SCAN_LISTING)
+HANDOFF_VIEWS := $(GDS_FILE) $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).v $(TIMING_VIEWS) $(SDC_VIEWS) $(SCAN_LISTING) \
+    $(SPARE_LISTING)
 VIEWS_READ := $(BUILD_DIR)/views_read
 READ_GDS = klayout -zz -r flow/read_gds.py
 
@@ -181,13 +191,17 @@ $(VIEWS_READ)/netlist: $(BUILD_DIR)/$(DESIGN).v $(SDC_VIEWS) $(SCAN_LISTING) flo
 	$(call run_logged,VIEW_PART=netlist $(PNR) flow/read_views.tcl,16_read_netlist)
 	@mkdir -p $(@D) && touch $@
 
+$(VIEWS_READ)/spares: $(SPARE_LISTING) $(BUILD_DIR)/$(DESIGN).v $(FINAL_DEF) flow/read_views.tcl
+	$(call run_logged,VIEW_PART=spares $(PNR) flow/read_views.tcl,16_read_spares)
+	@mkdir -p $(@D) && touch $@
+
 $(VIEWS_READ)/gds: $(GDS_FILE) $(FINAL_DEF) flow/read_gds.py
 	$(call run_logged,IN_GDS=$(GDS_FILE) IN_DEF=$(FINAL_DEF) GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(READ_GDS),16_read_gds)
 	@mkdir -p $(@D) && touch $@
 
 route: $(FINAL_DEF)
 gds: $(GDS_FILE)
-views: $(HANDOFF_VIEWS) $(VIEWS_READ)/macro $(VIEWS_READ)/netlist $(VIEWS_READ)/gds
+views: $(HANDOFF_VIEWS) $(VIEWS_READ)/macro $(VIEWS_READ)/netlist $(VIEWS_READ)/spares $(VIEWS_READ)/gds
 
 # The port budgets of each constraint view against the sign-off run at the same corner. It reads
 # the sign-off folder, so it runs after the sign-off command, among the own checks.

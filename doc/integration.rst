@@ -303,6 +303,11 @@ The target fails if a view does not read or breaks its check.
      - traced from the final netlist (``scripts/scan_chains.py``): each chain's ports, clock, length and
        inversion, then every flop in shift order with its polarity
      - against the linked netlist's scan flops
+   * - spare listing
+     - ``osmanthus_mhp.spares``
+     - every spare cell and tie cell of the final database with its place and state
+       (``flow/spare_listing.tcl``)
+     - against the linked netlist's cells and tie nets and the final DEF's placements
    * - pin order
      - ``pins/osmanthus_mhp.pins``
      - ``scripts/pin_order.py`` from the RTL's port list
@@ -338,3 +343,53 @@ The core stands inside the die (release figures above), so the rails, the strap 
 and the cells' own shapes end inside it.
 The GDS read-back and the floorplan check (``make final-floorplan``, item "die boundary") both find
 every shape of the layout inside the die.
+
+Spare cells
+===========
+
+Release 1.1 carries 89 clusters of spare cells for metal-only changes, each of fourteen spares and one
+tie cell abutted in one row (the specification, section "Spare cells").
+Every input of a spare is on its cluster's tie net ``spare_cNNN_lo``, which the tie cell
+``spare_cNNN_tie`` holds low, and every output is open.
+The spares, the tie cells and the tie nets are dont_touch and placed FIRM, and the spare flip-flops are
+on no clock tree and no scan chain.
+
+``make views`` lists them in ``osmanthus_mhp.spares``, one line a cell after a comment header, cluster
+by cluster with the tie cell first.
+
+.. list-table:: Spare listing
+   :header-rows: 1
+
+   * - column
+     - content
+   * - cluster
+     - ``cNNN``, numbered row by row from the south-west
+   * - instance
+     - ``spare_cNNN_ROLE`` (``dff0``, ``inv1``, ``tiehi0`` and the like), or ``spare_cNNN_tie``
+   * - cell
+     - the kit's cell
+   * - x, y
+     - placement origin in um, as the DEF gives it
+   * - orientation
+     - DEF orientation
+   * - state
+     - ``tie`` for the tie cell, ``free`` for a spare with every input on the tie net and every output
+       open, ``used`` for a spare that a change has taken
+
+The read-back finds every listed cell in the hand-off netlist with its cell and state and in the final
+DEF at its place, and fails on any spare of the netlist or the DEF that the listing lacks.
+
+A metal-only change is made on the final database and keeps every cell where it is and every base
+layer.
+
+1. Take the free spares nearest the changed logic from the listing.
+2. Disconnect each chosen spare's inputs from its tie net, and connect them and its output to the new
+   wiring.
+3. Clock a chosen flip-flop from the nearest leaf net of the clock tree.
+4. Route the changed nets alone, with every untouched wire kept.
+5. Write the views again (``make views``), which lists the taken spares as used.
+
+The checks to run again are equivalence of the changed netlist with the changed RTL, setup and hold at
+every corner in both modes with the changed leaf nets, the scan shift simulation, and the test notes.
+A spare flip-flop is no scan flop, so the faults of the logic that only it observes are lost to test,
+and the test coverage is stated again for the changed layout.

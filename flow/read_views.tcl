@@ -256,6 +256,106 @@ read_quietly [list read_verilog $build_dir/$design.v]
 link_design $design
 puts "VIEW PASS netlist: [llength [get_cells *]] instances linked"
 
+# spare listing against the netlist and the final DEF
+if {$part eq "spares"} {
+    set def_path $build_dir/13_fill.def
+    set def_cells {}
+    set handle [open $def_path]
+    while {[gets $handle line] >= 0} {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+        if {[string match "END COMPONENTS*" $line]} break
+        if {![regexp {^\s*- (spare_c\d{3}_\w+) (\S+)(.*)$} $line -> name cell rest]} continue
+        if {[regexp {\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $rest -> x y orient]} {
+            dict set def_cells $name [list $cell [expr {$x / double($units)}] [expr {$y / double($units)}] $orient]
+        } else {
+            dict set def_cells $name [list $cell {} {} unplaced]
+        }
+    }
+    close $handle
+
+    set listing $build_dir/$design.spares
+    set listed {}
+    set counts {tie 0 free 0 used 0}
+    set ties {}
+    set handle [open $listing]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lassign $line cluster name cell x y orient state
+        if {[llength $line] != 7 || ![regexp {^c\d{3}$} $cluster] || ![string match spare_${cluster}_* $name] ||
+            ![string is double -strict $x] || ![string is double -strict $y] ||
+            $orient ni {N S E W FN FS FE FW} || $state ni {tie free used}} {
+            fail "spare listing: unparsed line: $line"
+        }
+        if {[dict exists $listed $name]} {
+            fail "spare listing: $name is listed twice"
+        }
+        dict set listed $name 1
+        dict incr counts $state
+
+        set instance [get_cells -quiet $name]
+        if {![llength $instance]} {
+            fail "spare listing: $name is not in the netlist"
+        }
+        set master [get_property $instance ref_name]
+        if {$master ne $cell} {
+            fail "spare listing: $name is a $cell, the netlist has a $master"
+        }
+        if {![dict exists $def_cells $name]} {
+            fail "spare listing: $name is not in the final DEF"
+        }
+        lassign [dict get $def_cells $name] def_cell def_x def_y def_orient
+        if {$def_cell ne $cell || $def_orient ne $orient || abs($def_x - $x) > 5e-4 || abs($def_y - $y) > 5e-4} {
+            fail "spare listing: $name is a $cell at $x $y $orient, the final DEF has a $def_cell at $def_x $def_y $def_orient"
+        }
+
+        # a free spare has every input on the tie net and every output open, and a tie drives that net
+        set tie_net spare_${cluster}_lo
+        set free 1
+        set drives_tie 0
+        foreach pin [get_pins -of_objects $instance] {
+            set net [get_nets -quiet -of_objects $pin]
+            set net_name [expr {$net ni {"" NULL} ? [get_full_name $net] : ""}]
+            if {[get_property $pin direction] eq "input"} {
+                set free [expr {$free && $net_name eq $tie_net}]
+            } else {
+                set free [expr {$free && $net_name eq ""}]
+                set drives_tie [expr {$drives_tie || $net_name eq $tie_net}]
+            }
+        }
+        if {$state eq "tie"} {
+            if {!$drives_tie} {
+                fail "spare listing: the tie $name does not drive $tie_net"
+            }
+            dict incr ties $cluster
+        } elseif {$free != ($state eq "free")} {
+            fail "spare listing: $name is listed $state, and the netlist has it [expr {$free ? "free" : "used"}]"
+        }
+    }
+    close $handle
+
+    set clusters [lsort -unique [lmap name [dict keys $listed] { lindex [split $name _] 1 }]]
+    foreach cluster $clusters {
+        if {![dict exists $ties $cluster] || [dict get $ties $cluster] != 1} {
+            fail "spare listing: cluster $cluster has no tie cell, or more than one"
+        }
+    }
+    foreach instance [get_cells -quiet spare_c*] {
+        if {![dict exists $listed [get_full_name $instance]]} {
+            fail "spare listing lacks the netlist's spare [get_full_name $instance]"
+        }
+    }
+    foreach name [dict keys $def_cells] {
+        if {![dict exists $listed $name]} {
+            fail "spare listing lacks the final DEF's spare $name"
+        }
+    }
+    if {![dict get $counts free] && ![dict get $counts used]} {
+        fail "spare listing: no spare cells"
+    }
+    puts "VIEW PASS spares: [llength $clusters] clusters, [dict get $counts free] free and [dict get $counts used] used spares, [dict get $counts tie] tie cells, in the netlist and at their places in the final DEF"
+    exit 0
+}
+
 foreach mode $modes {
     foreach corner $corners {
         set sdc $build_dir/${design}_${mode}_$corner.sdc
