@@ -156,3 +156,11 @@ build = "cp build/osmanthus_mhp/osmanthus_mhp_func_SS.sdc build/osmanthus_mhp/os
 command = "signoff run signoff/osmanthus_mhp.toml -j 4 --only slack --out build/signoff/budgets > build/signoff_budgets.log || true; make views-budgets SIGNOFF_DIR=build/signoff/budgets"
 says = "VIEW FAIL budgets func FF: clk_core counts from"
 needs = ["build/osmanthus_mhp/13_fill.def"]
+
+# a spare that the listing drops stops make views at the listing's read-back
+[[fault]]
+name = "dropped_spare_line"
+build = "make build/osmanthus_mhp/osmanthus_mhp.spares -o build/osmanthus_mhp/13_fill.odb -o build/osmanthus_mhp/13_fill.def && sed -i '/ spare_c000_xor0 /d' build/osmanthus_mhp/osmanthus_mhp.spares"
+command = "rm -f build/osmanthus_mhp/views_read/spares && make build/osmanthus_mhp/views_read/spares -o build/osmanthus_mhp/13_fill.odb -o build/osmanthus_mhp/13_fill.def"
+says = "VIEW FAIL spare listing lacks the netlist's spare spare_c000_xor0"
+needs = ["build/osmanthus_mhp/13_fill.odb", "build/osmanthus_mhp/13_fill.def", "build/osmanthus_mhp/osmanthus_mhp.v"]
