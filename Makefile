@@ -58,7 +58,7 @@ STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch de
 VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl flow/view_parasitics.tcl flow/sdc_views.tcl \
     flow/spare_listing.tcl flow/read_views.tcl flow/read_gds.py scripts/scan_chains.py
 CHECK_SCRIPTS := scripts/check_floorplan.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
-REPORT_SCRIPTS := flow/hold_breakdown.tcl flow/picture.py
+REPORT_SCRIPTS := flow/hold_breakdown.tcl flow/path_trace.tcl flow/picture.py
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS) $(REPORT_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
 
 define layout_stage
@@ -280,7 +280,17 @@ hold-breakdown: $(BUILD_DIR)/12_eco.odb
 	$(call run_logged,$(PNR) flow/hold_breakdown.tcl,hold_breakdown)
 	@cat $(BUILD_DIR)/hold_breakdown.txt
 
-.PHONY: final-floorplan picture hold-breakdown
+# worst setup paths on the routed design with their clocks, stages, added buffers and placement
+# Sign-off's slacks need sign-off's parasitics of the corner in IN_SPEF. TRACE_ENDPOINTS lists
+# further endpoints to trace and is best given in the environment, because register pin names
+# hold a dollar sign.
+TRACE_CORNER ?= SS
+TRACE_PATHS ?= 3
+path-trace: $(BUILD_DIR)/12_eco.odb
+	$(call run_logged,TRACE_CORNER=$(TRACE_CORNER) TRACE_PATHS=$(TRACE_PATHS) $(PNR) flow/path_trace.tcl,path_trace)
+	@cat $(BUILD_DIR)/path_trace.txt
+
+.PHONY: final-floorplan picture hold-breakdown path-trace
 
 # continuous integration
 CI_STEPS := signoff-function pytest flow equivalence early floorplan scan-sim reset-sim targets
