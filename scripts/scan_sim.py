@@ -15,6 +15,7 @@ SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"(BUFx|HB\dxp|CKBUF|assign$)")
 INVERTER = re.compile(r"(INVx|CKINV)")
 SYNCHRONIZER_STAGE = re.compile(r"\.u_stage[12]$")
+SPARE_FLOP = re.compile(r"^spare_c\d+_dff\d+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 
@@ -172,11 +173,18 @@ def main():
     for name in scan_flops:
         if name not in on_chain:
             errors.append(f"scan flop {name} is on no chain")
-    other_flops = [name for name, (cell, _pins) in instances.items()
-                   if re.match(r"(DFF|DHL|DLL)", cell) and not SYNCHRONIZER_STAGE.search(name)]
-    for name in other_flops:
-        errors.append(f"{name} is a register outside the chains and not a synchronizer stage")
-    print(f"netlist: {len(scan_flops)} scan flops, {len(on_chain)} on the chains")
+    # a spare flop stays off the chains with its clock on a tie cell
+    spare_flops = []
+    for name, (cell, pins) in instances.items():
+        if not re.match(r"(DFF|DHL|DLL)", cell) or SYNCHRONIZER_STAGE.search(name):
+            continue
+        driver = drivers.get(pins.get("CLK", ""), ("", ""))[0]
+        if SPARE_FLOP.match(name) and re.match(r"TIELO", instances.get(driver, ("", {}))[0]):
+            spare_flops.append(name)
+        else:
+            errors.append(f"{name} is a register outside the chains, not a synchronizer stage and no tied spare")
+    print(f"netlist: {len(scan_flops)} scan flops, {len(on_chain)} on the chains, {len(spare_flops)} spare flops "
+          f"with a tied clock off them")
 
     # simulation copy with the kit's model names
     os.makedirs(args.out, exist_ok=True)
