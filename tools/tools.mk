@@ -2,8 +2,9 @@
 SYNTH = gatesyn --run-record $(BUILD_DIR)/1_synth.run.json tools/synth.tcl
 SYNTH_VERSION = gatesyn --version
 
-# place and route, one session a stage
-PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+# place and route, one session a stage, with the options that only laypnr takes in a hook
+PNR_HOOK = tools/pnr_hook.tcl
+PNR = PNR_HOOK=$(PNR_HOOK) laypnr -no_init -no_splash -exit -threads $(THREADS)
 PNR_EXPORT = $(PNR) flow/export_views.tcl
 PNR_CHECK = $(PNR) flow/check_layout.tcl
 PNR_VERSION = laypnr -version
