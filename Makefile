@@ -62,7 +62,7 @@ REPORT_SCRIPTS := flow/hold_breakdown.tcl flow/path_trace.tcl flow/picture.py
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS) $(REPORT_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
 
 define layout_stage
-$(STAMPS)/$(2).sha256: flow/$(3).tcl $(4) $$(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk FORCE
+$(STAMPS)/$(2).sha256: flow/$(3).tcl $(4) $$(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(PNR_HOOK) FORCE
 	$$(call write_stamp,$(PNR) $(PLATFORM_DIR))
 
 $(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).sha256
@@ -124,14 +124,14 @@ $(STAMPS)/gds.sha256: $(FINAL_DEF) flow/gds.py FORCE
 $(GDS_FILE): $(STAMPS)/gds.sha256
 	$(call run_logged,IN_DEF=$(FINAL_DEF) OUT_GDS=$@ GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS),14_gds)
 
-$(STAMPS)/abstract.sha256: $(FINAL).odb flow/abstract.tcl $(FLOW_SHARED) tools/tools.mk FORCE
+$(STAMPS)/abstract.sha256: $(FINAL).odb flow/abstract.tcl $(FLOW_SHARED) tools/tools.mk $(PNR_HOOK) FORCE
 	$(call write_stamp,$(PNR))
 
 $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).v &: $(STAMPS)/abstract.sha256
 	$(call run_logged,IN_DB=$(FINAL).odb $(PNR) flow/abstract.tcl,15_abstract)
 
 define timing_view
-$(STAMPS)/timing_$(1).sha256: $(FINAL).odb flow/timing_views.tcl $(FLOW_SHARED) $(SDC_FUNC) tools/tools.mk FORCE
+$(STAMPS)/timing_$(1).sha256: $(FINAL).odb flow/timing_views.tcl $(FLOW_SHARED) $(SDC_FUNC) tools/tools.mk $(PNR_HOOK) FORCE
 	$$(call write_stamp,$(PNR) $(1))
 
 # one session for each corner, so that no view takes another corner's delays
@@ -156,7 +156,7 @@ VIEW_MODES := func shift
 SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(BUILD_DIR)/$(DESIGN)_$(mode)_%.sdc))
 
 define sdc_view
-$(STAMPS)/sdc_$(1)_$(2).sha256: $(FINAL).odb $(VIEW_PARASITICS) flow/sdc_views.tcl $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk FORCE
+$(STAMPS)/sdc_$(1)_$(2).sha256: $(FINAL).odb $(VIEW_PARASITICS) flow/sdc_views.tcl $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(PNR_HOOK) FORCE
 	$$(call write_stamp,$(PNR) $(1) $(2))
 
 $(BUILD_DIR)/$(DESIGN)_$(1)_$(2).sdc $(BUILD_DIR)/$(DESIGN)_$(1)_$(2)_applied.sdc &: $(STAMPS)/sdc_$(1)_$(2).sha256
@@ -171,7 +171,7 @@ $(SCAN_LISTING): $(BUILD_DIR)/$(DESIGN).v scripts/scan_chains.py scripts/scan_si
 # spare cells of the final layout for metal-only changes
 SPARE_LISTING := $(BUILD_DIR)/$(DESIGN).spares
 
-$(STAMPS)/spares.sha256: $(FINAL).odb flow/spare_listing.tcl $(FLOW_SHARED) tools/tools.mk FORCE
+$(STAMPS)/spares.sha256: $(FINAL).odb flow/spare_listing.tcl $(FLOW_SHARED) tools/tools.mk $(PNR_HOOK) FORCE
 	$(call write_stamp,$(PNR))
 
 $(SPARE_LISTING): $(STAMPS)/spares.sha256

@@ -675,8 +675,12 @@ After the tree the flow times both modes at the slow and fast corners and repair
 The port budgets take their reference register from the arrivals when the constraints are read, so
 each stage reads the constraints again once its own parasitics are in, as sign-off reads them after
 its extraction.
-Hold repair keeps a margin of 4 ps, which covers the difference between the flow's parasitics and
-sign-off's extraction, since the 8 ps hold uncertainty already carries the sign-off margin.
+Hold repair treats only the ends under its margin of 9 ps, and the routed repair runs again while an
+end is under it after detailed routing.
+The 8 ps hold uncertainty already carries the sign-off margin, so the repair margin only covers the
+difference between the flow's parasitics and sign-off's extraction.
+A repair that also kept slack in hand at ends that met the margin put delay cells on near-critical
+setup paths (release 1.0), and a 4 ps margin on the ends under it alone left 1.6 ps of hold at FF.
 It may use the kit's delay cells (HB1xp67 to HB4xp67), which give 2.6 times the delay of a BUFx2 for
 1.4 times its area; every other buffer of the flow is a regular one.
 

@@ -177,11 +177,11 @@ set ram_clock_lead   40
 set scan_jump_band   2
 
 # timing repair after the tree and after global routing, in ps
-# Hold uncertainty already carries the sign-off margin, and each later stage repairs hold again on
-# better parasitics, so the repairs keep only what covers the error of their parasitics, up to
-# 3 ps against sign-off's extraction at the ports.
+# Hold uncertainty already carries the sign-off margin. Hold repair treats only the ends under its
+# margin, and the routed repair runs again while an end is under it, so the margin covers the error
+# of the flow's parasitics against sign-off's extraction, which came to about 1.5 ps at FF.
 set setup_margin     5
-set hold_margin      4
+set hold_margin      9
 # room kept for hold buffers, mostly in the RAM pin channels
 set repair_utilization 80
 
@@ -240,9 +240,12 @@ proc report_slacks {corners} {
     }
 }
 
+# options of the layout tool's own, which its hook sets
+set hold_repair_options {}
+
 proc repair_hold {} {
     unset_dont_use [get_lib_cells $::hold_cells]
-    repair_timing -hold -hold_margin $::hold_margin -max_utilization $::repair_utilization
+    repair_timing -hold {*}$::hold_repair_options -hold_margin $::hold_margin -max_utilization $::repair_utilization
     set_dont_use $::hold_cells
 }
 
@@ -364,4 +367,9 @@ proc check_macros {} {
         }
     }
     return [llength $macros]
+}
+
+# the layout tool's hook, last, so that it can set what the stages above leave to it
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+    source $::env(PNR_HOOK)
 }

@@ -27,7 +27,7 @@ proc count_lines {text pattern} {
     llength [regexp -all -line -inline $pattern $text]
 }
 
-# misses left on the routed design
+# misses left on the routed design, hold under the repair margin among them
 proc misses {} {
     tee -variable slack { report_worst_slack -max }
     regexp {worst slack max (\S+)} $slack -> setup
@@ -40,7 +40,7 @@ proc misses {} {
     regexp {Number of violations = (\d+)} $route -> markers
     puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit misses, %d routing markers" \
         $setup $hold $electrical $markers]
-    expr {$setup < 0 || $hold < 0 || $electrical > 0 || $markers > 0}
+    expr {$setup < 0 || $hold < $::hold_margin || $electrical > 0 || $markers > 0}
 }
 
 # cell places and net connections, to find the nets that a repair touched
