@@ -21,12 +21,14 @@ lefs += [platform / "lef" / f"{master}.lef" for master in ("fakeram_256x128", "f
 cells = read_lefs(lefs)
 design = Def(def_path)
 
-# lane colours run west to east through the spectrum, control cells grey, RAMs dark
+# lane colours run west to east through the spectrum, control cells grey, RAMs dark, spare clusters
+# magenta and drawn taller than they are, so that a one-row cluster shows
 LANE_COLOURS = [0xd73027, 0xf46d43, 0xfdae61, 0xe6c229, 0x66bd63, 0x1a9850, 0x3288bd, 0x5e4fa2]
 CONTROL_COLOUR = 0xb0b0b0
 RAM_COLOUR = 0x253046
 PIN_COLOUR = 0x000000
 EDGE_COLOUR = 0x404040
+SPARE_COLOUR = 0xe7298a
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -36,6 +38,7 @@ control_layer = layout.layer(20, 0)
 ram_layer = layout.layer(30, 0)
 pin_layer = layout.layer(40, 0)
 edge_layer = layout.layer(50, 0)
+spare_layer = layout.layer(60, 0)
 
 
 def box(x0, y0, x1, y1):
@@ -58,6 +61,9 @@ for name, component in design.components.items():
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     x, y = component["at"]
+    if name.startswith("spare_"):
+        top.shapes(spare_layer).insert(box(x, y - 0.6, x + width, y + height + 0.6))
+        continue
     if master["class"].startswith("BLOCK"):
         layer = ram_layer
     else:
@@ -109,6 +115,7 @@ with tempfile.TemporaryDirectory() as folder:
     show(30, RAM_COLOUR)
     show(40, PIN_COLOUR)
     show(50, EDGE_COLOUR)
+    show(60, SPARE_COLOUR)
     view.max_hier()
     view.zoom_box(pya.DBox(die_x0 - 1, die_y0 - 1, die_x1 + 1, die_y1 + 1))
     height_pixels = int(width_pixels * (die_y1 - die_y0 + 2) / (die_x1 - die_x0 + 2))
