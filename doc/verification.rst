@@ -120,9 +120,11 @@ Own checks
    * - check
      - make target
      - shown to fail on
-   * - scan shift through all 17 chains of a netlist, 100 MHz on both clocks
+   * - scan shift through all 17 chains of a netlist at 100 MHz on both clocks, with no register off
+       the chains but the synchronizer stages and the spare flops whose clock is on a tie-low cell
      - ``scan-sim``
-     - a netlist with one chain's scan input crossed to another chain
+     - a netlist with one chain's scan input crossed to another chain, and one with a spare flop
+       clocked from ``clk_core``
    * - no control output unknown after each reset at its minimum length, four-state, from an unknown
        start; every clock gate open in each cycle of the core reset, and after it, with no transfer,
        closed with its enable low, except the gates of the input port registers

@@ -115,6 +115,13 @@ says = "bits out of order"
 needs = ["build/osmanthus_mhp/osmanthus_mhp.v"]
 
 [[fault]]
+name = "clocked_spare_flop"
+build = "sed -i -e '0,/[.]CLK(spare_c000_lo)/s//.CLK(clk_core)/' build/osmanthus_mhp/osmanthus_mhp.v"
+command = "make scan-sim"
+says = "no tied spare"
+needs = ["build/osmanthus_mhp/osmanthus_mhp.v"]
+
+[[fault]]
 name = "moved_slice_register"
 build = "python3 tests/faults/move_slice_register.py build/osmanthus_mhp/13_fill.def"
 command = "make final-floorplan"
