@@ -46,6 +46,11 @@ Testbench runs
 Every run reads ``LATENCY`` at its end and fails when the template latency exceeded 24 cycles, and every
 run checks that no transfer completes on any port while the core is in reset and that ``ahb_hrdata``
 changes only at an edge at which ``ahb_hreadyout`` rises.
+The read-data check starts at the third ``clk_fabric`` edge of the first reset, where the interface
+description defines the port.
+It started at the first edge before, and the sign-off command's gate-level runs of release 1.1's final
+netlist from a random start (seed 2, every test) failed on a change at 5.37 ns, two fabric edges before
+the reset reached the slave.
 The RTL holds assertions that each template accumulator adds its addend in one cycle and that no buffer
 RAM is read and written in one cycle.
 

@@ -773,14 +773,17 @@ module osmanthus_mhp_tb;
       fail($sformatf("fabric in reset with ahb_hreadyout %b and ahb_hresp %b", ahb_hreadyout, ahb_hresp));
     end
 
-    // read data change only with the edge that ends a transfer's wait states
+    // Read data change only with the edge that ends a transfer's wait states. The port is defined
+    // from the third fabric edge of the first reset, so from a random start the check waits for it.
     if (hrdata_seen && ahb_hrdata !== hrdata_before && !(ahb_hreadyout && !hreadyout_before)) begin
       fail($sformatf("ahb_hrdata changed from %h to %h with ahb_hreadyout %b after %b", hrdata_before, ahb_hrdata,
                      ahb_hreadyout, hreadyout_before));
     end
     hrdata_before = ahb_hrdata;
     hreadyout_before = ahb_hreadyout;
-    hrdata_seen = 1'b1;
+    if (fabric_in_reset) begin
+      hrdata_seen = 1'b1;
+    end
 
     if (fabric_in_reset && !rst_fabric_n && !ahb_busy) begin
       logic [31:0] pick = traffic_random();
