@@ -2,16 +2,16 @@ name,figure,value
 osmanthus_mhp,bench_cycles,12301
 osmanthus_mhp,bench_samples_per_cycle,7.992
 osmanthus_mhp,bench_template_latency_max,16
-osmanthus_mhp,cell_area_um2,7289.31
+osmanthus_mhp,cell_area_um2,7409.67
 osmanthus_mhp,core_area_um2,22375.6
 osmanthus_mhp,die_area_um2,22535.8
 osmanthus_mhp,excepted_endpoints,298
 osmanthus_mhp,exceptions,14
-osmanthus_mhp,hold_slack_ns,0.006064
+osmanthus_mhp,hold_slack_ns,0.008054
 osmanthus_mhp,max_delays_ns,0.84175
 osmanthus_mhp,period_ns,0.84175
-osmanthus_mhp,power_mw,63.4652
-osmanthus_mhp,setup_slack_ns,0.024441
+osmanthus_mhp,power_mw,63.4919
+osmanthus_mhp,setup_slack_ns,0.038658
 osmanthus_mhp,synth_cells,38103
 osmanthus_mhp,timed_endpoints,40973
-osmanthus_mhp,wire_length_um,349817
+osmanthus_mhp,wire_length_um,347025
