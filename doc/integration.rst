@@ -7,13 +7,15 @@ It abuts the motion-compensation and reconstruction partition on its north edge,
 stream port, and takes its AHB-Lite register port, scan, clocks and resets on its west edge.
 It is supplied through its M9 straps.
 
-Release 1.0 is the layout of run 06, built from commit ``e049a86``, whose whole sign-off run passed at
+Release 1.1 is the layout of run 07, built from commit ``cdc5c9e``, whose whole sign-off run passed at
 SS, TT and FF in the functional and scan-shift modes and passed again with the release bars (the run
-records, run 06).
-Every figure below is taken from that run.
+records, run 07).
+It has the RTL, outline and pin order of release 1.0 (run 06, commit ``e049a86``) and adds spare cells
+for metal-only changes.
+Every figure below is taken from run 07.
 Power and IR drop rest on the RAMs' typical-only Liberty and their stated power, so they are estimates.
 
-.. list-table:: Release figures (run 06)
+.. list-table:: Release figures (run 07)
    :header-rows: 1
 
    * - figure
@@ -23,13 +25,15 @@ Power and IR drop rest on the RAMs' typical-only Liberty and their stated power,
    * - core
      - 0.216 um inside the west and east edges and 0.27 um inside the south and north edges
    * - placed cells, cell area
-     - 43,518 and 4,546 tap cells, 7,289 um2
+     - 43,918 and 4,546 tap cells, 7,410 um2
+   * - spare cells
+     - 89 clusters, 1,246 spares and 89 tie cells, 150.5 um2
    * - setup slack, functional mode
-     - +24.4 ps SS, +173 ps TT, +239 ps FF
+     - +38.7 ps SS, +175 ps TT, +237 ps FF
    * - hold slack, both modes
-     - +22.5 ps SS, +13.6 ps TT, +6.1 ps FF
+     - +14.6 ps SS, +14.3 ps TT, +8.1 ps FF
    * - clock skew, registers on port paths
-     - 22.3 ps, 12.9 ps from their mean
+     - 22.2 ps, 12.8 ps from their mean
    * - workload power at TT (estimate)
      - 63.5 mW, of which 43.6 mW in the six RAMs
    * - static IR drop of the macro (estimate)
@@ -111,7 +115,7 @@ neighbor's 340 ps and 420 ps input budgets and 340 ps output budget are measured
 reaches the registers, that is from the pin arrival plus the insertion delay below.
 They assume that the registers on port paths lie within 30 ps of that mean at every corner.
 
-.. list-table:: Clock insertion delay, mean arrival at the registers (run 06)
+.. list-table:: Clock insertion delay, mean arrival at the registers (run 07)
    :header-rows: 1
 
    * - clock
@@ -123,15 +127,15 @@ They assume that the registers on port paths lie within 30 ps of that mean at ev
    * - ``clk_core``
      - 841.75 ps
      - 10 ns
-     - 270 ps
-     - 202 ps
-     - 163 ps
+     - 261 ps
+     - 195 ps
+     - 158 ps
    * - ``clk_fabric``
      - 2.5 ns
      - 10 ns
-     - 79 ps
-     - 57 ps
-     - 45 ps
+     - 82 ps
+     - 59 ps
+     - 47 ps
 
 These arrivals include a ``BUFx2`` driving the clock pin, as the constraints set it.
 The Liberty views give the insertion delay without that driver, as ``min_clock_tree_path`` and
@@ -244,7 +248,7 @@ under that lane's pins, and held fixed.
 ``make slice`` reruns that stage on the scan-swapped floorplan, and ``make route`` carries the layout on
 to the final database.
 ``make final-floorplan`` then checks that every register lies in its lane's column and within 2 um of its
-site (run 06: 5,584 registers, all on their sites).
+site (run 07: 5,584 registers, all on their sites).
 
 Hand-off views
 ==============
@@ -363,7 +367,8 @@ by cluster with the tie cell first.
    * - column
      - content
    * - cluster
-     - ``cNNN``, numbered row by row from the south-west
+     - ``cNNN``, numbered along the lattice rows from the south-west, then the clusters added beside
+       the RAMs (``c085`` to ``c088`` in release 1.1)
    * - instance
      - ``spare_cNNN_ROLE`` (``dff0``, ``inv1``, ``tiehi0`` and the like), or ``spare_cNNN_tie``
    * - cell

@@ -586,7 +586,7 @@ and 89 tie cells (150.5 um2), 2.25% of the 6,700.6 um2 of logic cells (the netli
 replace the functional ones, before any buffer is added).
 The bounds are 1.5% and 3%.
 Every lane column and the control field hold clusters, and so do the RAM pin channels, where a cluster
-takes 6.3 um of a 10 um row piece.
+takes 6.3 um of a 9.9 um row piece.
 Within 26 um of a register of the routed layout of release 1.1 there are four clusters at the median,
 which is eight spare flip-flops and 48 spare gates for a change there.
 

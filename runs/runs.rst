@@ -71,3 +71,38 @@ Slack is at the slow corner in ps; hold is at the fast corner once a clock tree 
      - 0
      - 0
      - 13,469
+   * - 07
+     - cdc5c9e
+     - GDS, sign-off PASS, release bars PASS
+     - +38.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 13,589
+
+Releases
+========
+
+A release names the commit whose flow made its layout and the commit whose ``make signoff`` from a
+clean checkout rebuilt every stage and gave the same sign-off figures.
+To build a release again, check out the second commit and run ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - run
+     - layout commit
+     - rebuilt by a clean ``make signoff`` of
+     - verdict
+   * - 1.0
+     - 06 (`record <06_closure.rst>`__)
+     - ``e049a86``
+     - ``f8c55a5`` and ``535e045``
+     - SIGNOFF PASS, with the release bars
+   * - 1.1
+     - 07 (`record <07_release_1_1.rst>`__)
+     - ``cdc5c9e``
+     - not yet rebuilt from a clean checkout
+     - SIGNOFF PASS, with the release bars
