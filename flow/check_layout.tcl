@@ -25,10 +25,18 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 read_sdc $env(SDC)
 
 # unconstrained endpoints
+# The spare flops' clock pins are tied low, so they are the only unclocked register pins allowed.
 with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops}
+set section ""
 foreach line [split $setup_report \n] {
     if {[string match -nocase *warning* $line]} {
-        lappend failures [string trim $line]
+        set section $line
+        if {![string match "*unclocked register/latch pins*" $line]} {
+            lappend failures [string trim $line]
+        }
+    } elseif {[string match "*unclocked register/latch pins*" $section] && [string trim $line] ne "" &&
+              ![regexp {^\s+spare_c\d+_dff\d/CLK$} $line]} {
+        lappend failures "unclocked [string trim $line]"
     }
 }
 
