@@ -309,6 +309,29 @@ and the check judges it by its arrival at sign-off.
 It fails on a file resolved at the wrong corner (fault ``budgets_at_wrong_corner``, the SS file in
 place of the FF one).
 
+Rebuild and sign-off runs
+=========================
+
+The record run (``make signoff`` with ``--record``) gave SIGNOFF PASS with 29 checks passed and the
+project's own checks passing, and the run with the release bars gave SIGNOFF PASS with 30 passed, the
+record among them with 18 of 18 figures.
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=7409.7 wire_length_um=3.4702e+05 power_mw=63.492 period_ns=0.84175
+            setup_slack_ns=0.038658 hold_slack_ns=0.008054 ...
+   SIGNOFF PASS osmanthus_mhp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+A ``make signoff`` from a clean clone of ``162f902``, with an empty home folder, rebuilt every stage
+from synthesis on and gave a final DEF identical to run 07's, the same figures, the record check
+passing and every own check passing.
+The first record run of this layout failed the gate-level runs from a random start, on a testbench
+check that began before the first reset had reached the register port (Verification, section
+Testbench runs), and was run again after that fix.
+``make ci`` in a clean clone of ``162f902`` failed at the flow step, whose layout check did not yet
+allow the spare flops' tied clock pins.
+``e5d5b86`` fixes that check and leaves the layout unchanged.
+
 Not checked
 ===========
 

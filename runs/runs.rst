@@ -104,5 +104,5 @@ To build a release again, check out the second commit and run ``make signoff``.
    * - 1.1
      - 07 (`record <07_release_1_1.rst>`__)
      - ``cdc5c9e``
-     - not yet rebuilt from a clean checkout
+     - ``162f902``
      - SIGNOFF PASS, with the release bars

@@ -22,7 +22,7 @@ To build a release again, check out the last commit named for it and run `make s
 | release | run | layout commit | rebuilt by a clean `make signoff` of | verdict |
 |---|---|---|---|---|
 | 1.0 | 06 ([record](runs/06_closure.rst)) | `e049a86` | `f8c55a5` and `535e045` | SIGNOFF PASS, with the release bars |
-| 1.1 | 07 ([record](runs/07_release_1_1.rst)) | `cdc5c9e` | not yet rebuilt from a clean checkout | SIGNOFF PASS, with the release bars |
+| 1.1 | 07 ([record](runs/07_release_1_1.rst)) | `cdc5c9e` | `162f902` | SIGNOFF PASS, with the release bars |
 
 **Release 1.1** is the current release: the RTL of release 1.0 (frozen at `31ec9cb`, one change after
 the freeze in `5b11df8`), the same outline and pin order, and a new base layer with 89 clusters of spare
