@@ -1,6 +1,6 @@
-=========================
+===========================
 Osmanthus-MHP specification
-=========================
+===========================
 
 Osmanthus-MHP is the illumination-compensated multi-hypothesis inter predictor of the decoder test chip.
 For each block it fits a local illumination compensation (LIC) model per reference list from the block's

@@ -1,6 +1,6 @@
-=======================================================
+==========================================================
 Run 07: release 1.1, spare cells and the setup loss traced
-=======================================================
+==========================================================
 
 Commit: layout of ``cdc5c9e`` (RTL unchanged since ``5b11df8``, same outline and pin order as release
 1.0), recorded by ``make signoff`` with ``--record`` and run again with the release bars.
