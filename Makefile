@@ -175,7 +175,7 @@ $(STAMPS)/spares.sha256: $(FINAL).odb flow/spare_listing.tcl $(FLOW_SHARED) tool
 	$(call write_stamp,$(PNR))
 
 $(SPARE_LISTING): $(STAMPS)/spares.sha256
-	$(call run_logged,IN_DB=$(FINAL).odb OUT_LISTING=$@ $(PNR) flow/spare_listing.tcl,15_spares)
+	$(call run_logged,IN_DB=$(FINAL).odb OUT_LISTING=$@ ECO_RECORD=$(ECO_RECORD) $(PNR) flow/spare_listing.tcl,15_spares)
 
 # every view read back as it will be read at integration
 HANDOFF_VIEWS := $(GDS_FILE) $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).v $(TIMING_VIEWS) $(SDC_VIEWS) $(SCAN_LISTING) \
@@ -184,15 +184,15 @@ VIEWS_READ := $(BUILD_DIR)/views_read
 READ_GDS = klayout -zz -r flow/read_gds.py
 
 $(VIEWS_READ)/macro: $(BUILD_DIR)/$(DESIGN).lef $(TIMING_VIEWS) $(FINAL_DEF) flow/read_views.tcl
-	$(call run_logged,VIEW_PART=macro $(PNR) flow/read_views.tcl,16_read_macro)
+	$(call run_logged,VIEW_PART=macro IN_DEF=$(FINAL_DEF) $(PNR) flow/read_views.tcl,16_read_macro)
 	@mkdir -p $(@D) && touch $@
 
 $(VIEWS_READ)/netlist: $(BUILD_DIR)/$(DESIGN).v $(SDC_VIEWS) $(SCAN_LISTING) flow/read_views.tcl
-	$(call run_logged,VIEW_PART=netlist $(PNR) flow/read_views.tcl,16_read_netlist)
+	$(call run_logged,VIEW_PART=netlist IN_DEF=$(FINAL_DEF) $(PNR) flow/read_views.tcl,16_read_netlist)
 	@mkdir -p $(@D) && touch $@
 
 $(VIEWS_READ)/spares: $(SPARE_LISTING) $(BUILD_DIR)/$(DESIGN).v $(FINAL_DEF) flow/read_views.tcl
-	$(call run_logged,VIEW_PART=spares $(PNR) flow/read_views.tcl,16_read_spares)
+	$(call run_logged,VIEW_PART=spares IN_DEF=$(FINAL_DEF) ECO_RECORD=$(ECO_RECORD) $(PNR) flow/read_views.tcl,16_read_spares)
 	@mkdir -p $(@D) && touch $@
 
 $(VIEWS_READ)/gds: $(GDS_FILE) $(FINAL_DEF) flow/read_gds.py
@@ -258,9 +258,18 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-sim reset-sim targets final-floorplan views-budgets
 
 final-floorplan:
-	IN_DB=$(FINAL).odb IN_DEF=$(FINAL_DEF) python3 scripts/check_floorplan.py
+	IN_DB=$(FINAL).odb IN_DEF=$(FINAL_DEF) ECO_RECORD=$(ECO_RECORD) python3 scripts/check_floorplan.py \
+	    --geometry $(LAYOUT_DIR)/floorplan_geometry.txt --clusters $(LAYOUT_DIR)/spare_clusters.txt \
+	    --sites $(LAYOUT_DIR)/slice_sites.txt
 
-signoff: $(FINAL_DEF) $(GDS_FILE) views
+# release 1.2, the change on the layout of release 1.1
+signoff: views signoff-eco
+
+# release 1.1 alone, on its own layout
+signoff-base: $(FINAL_DEF) $(GDS_FILE) views
+	@$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
@@ -272,7 +281,7 @@ signoff: $(FINAL_DEF) $(GDS_FILE) views
 # picture of the floorplan for the README: lane cells by colour, control cells grey, RAMs dark,
 # pin fields black on the north and west edges
 picture: $(FINAL_DEF)
-	IN_DEF=$(FINAL_DEF) GEOMETRY=$(BUILD_DIR)/floorplan_geometry.txt IMAGE=doc/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	IN_DEF=$(FINAL_DEF) GEOMETRY=$(LAYOUT_DIR)/floorplan_geometry.txt IMAGE=doc/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	    klayout -zz -r flow/picture.py
 
 # hold buffers by endpoint class and the placed cells by origin, on the routed design
@@ -291,6 +300,81 @@ path-trace: $(BUILD_DIR)/12_eco.odb
 	@cat $(BUILD_DIR)/path_trace.txt
 
 .PHONY: final-floorplan picture hold-breakdown path-trace
+
+# release 1.2: a metal-only change on the routed layout of release 1.1
+# The RTL and bench of the change are patches applied to a copy, so that rtl/ and the layout
+# stages still rebuild release 1.1, which must match its recorded final DEF before the change.
+include tools/eco.mk
+ECO_DIR := build/eco
+BASE_DIR := build/$(DESIGN)
+BASE_FINAL := $(BASE_DIR)/13_fill
+BASE_SPARES := $(BASE_DIR)/$(DESIGN).spares
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(call design_list,d["files"]))
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+CHANGE_RECORD := $(ECO_DIR)/change_record.txt
+SPARE_MASTERS := INVx2_ASAP7_75t_L,BUFx4_ASAP7_75t_L,NAND2x1_ASAP7_75t_L,NOR2x1_ASAP7_75t_L,XOR2x2_ASAP7_75t_L,AOI21x1_ASAP7_75t_L,OAI21x1_ASAP7_75t_L,DFFHQNx1_ASAP7_75t_L
+
+# the rules of the change are read only by the make that runs in the release 1.1 folder
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+$(ECO_SRC)/applied: $(call design_list,d["files"] + d["bench"]["files"]) design.json $(ECO_PATCHES)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	@touch $@
+
+# the design description of the change, naming the patched copies
+$(ECO_DIR)/design.json: $(ECO_SRC)/applied
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+	    print(json.dumps(d, indent=2))' $(ECO_SRC)/design.json $(ECO_SRC) > $@
+
+base-check: $(BASE_FINAL).def
+	@sha256sum $(BASE_FINAL).def | cut -d' ' -f1 | cmp -s - eco/release_1_1.sha256 \
+	    && echo "base: $(BASE_FINAL).def is the final DEF of release 1.1" \
+	    || { echo "ECO FAIL $(BASE_FINAL).def differs from the final DEF of release 1.1"; exit 1; }
+
+# synthesis of the changed RTL, the reference of the change's equivalence check
+$(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied FORCE
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)"
+
+$(ECO_DIR)/patch.v: eco/halt_patch.sv tools/eco_synth.tcl tools/eco.mk
+	@mkdir -p $(ECO_DIR)
+	$(call run_logged,SPARE_MASTERS=$(SPARE_MASTERS) PATCH_TOP=halt_patch PATCH_RTL=eco/halt_patch.sv PATCH_NETLIST=$@ $(ECO_MAP),20_patch)
+
+$(ECO_DIR)/edits.tcl $(CHANGE_RECORD) &: $(ECO_DIR)/patch.v eco/halt_patch.ports eco/map_patch.py $(BASE_FINAL).def $(BASE_SPARES) \
+    $(ECO_DIR)/1_synth.v | base-check
+	python3 eco/map_patch.py --def $(BASE_FINAL).def --patch $(ECO_DIR)/patch.v --ports eco/halt_patch.ports \
+	    --spares $(BASE_SPARES) --synth $(ECO_DIR)/1_synth.v --edits $(ECO_DIR)/edits.tcl --record $(CHANGE_RECORD)
+
+$(ECO_DIR)/routed_nets.def: $(ECO_DIR)/edits.tcl $(BASE_FINAL).odb eco/metal_eco.tcl $(FLOW_SHARED)
+	$(call run_logged,IN_DB=$(BASE_FINAL).odb ECO_EDITS=$< OUT_DEF=$@ ECO_DRC=$(ECO_DIR)/21_route_drc.rpt $(PNR) eco/metal_eco.tcl,21_route)
+
+$(ECO_DIR)/14_metal.odb $(ECO_DIR)/14_metal.def &: $(ECO_DIR)/routed_nets.def $(CHANGE_RECORD) eco/splice_def.py eco/load_def.tcl
+	python3 eco/splice_def.py --base $(BASE_FINAL).def --routed $< --record $(CHANGE_RECORD) --out $(ECO_DIR)/14_metal.def
+	$(call run_logged,IN_DEF=$(ECO_DIR)/14_metal.def OUT_DB=$(ECO_DIR)/14_metal.odb $(PNR) eco/load_def.tcl,22_load)
+
+# views, sign-off and the own checks of the change, in the build folder of the change
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) FINAL=$(ECO_DIR)/14_metal RTL_FILES="$(ECO_RTL)" \
+    SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_eco ECO_RECORD=$(CHANGE_RECORD) \
+    LAYOUT_DIR=$(BASE_DIR) DESIGN_JSON=$(ECO_DIR)/design.json SIGNOFF_BENCH_LOGS=build/signoff/$(DESIGN)_eco/bench
+
+eco: $(ECO_DIR)/14_metal.odb $(ECO_DIR)/design.json
+	$(ECO_MAKE) views
+
+eco-gds-compare: eco
+	$(call run_logged,GDS_BEFORE=$(BASE_DIR)/$(DESIGN).gds GDS_AFTER=$(ECO_DIR)/$(DESIGN).gds GDS_REPORT=$(ECO_DIR)/gds_layers.txt \
+	    klayout -zz -r eco/compare_gds.py,23_gds_compare)
+	@tail -n 2 $(ECO_DIR)/gds_layers.txt
+
+signoff-eco: eco eco-gds-compare
+	$(ECO_MAKE) signoff-run
+
+endif
+
+.PHONY: base-check eco eco-gds-compare signoff-eco
 
 # continuous integration
 CI_STEPS := signoff-function pytest flow equivalence early floorplan scan-sim reset-sim targets
@@ -318,10 +402,13 @@ ci-targets: $(PLACED).v
 
 # own checks: scan shift through the chains of a netlist, four-state reset of the RTL, targets
 CHECK_NETLIST ?= $(BUILD_DIR)/$(DESIGN).v
-SIGNOFF_BENCH_LOGS := build/signoff/$(DESIGN)/bench
+SIGNOFF_BENCH_LOGS ?= build/signoff/$(DESIGN)/bench
+LAYOUT_DIR ?= $(BUILD_DIR)
+DESIGN_JSON ?= design.json
+ECO_RECORD ?=
 
 scan-sim:
-	python3 scripts/scan_sim.py --netlist $(CHECK_NETLIST) --out $(BUILD_DIR)/scan_sim \
+	ECO_RECORD=$(ECO_RECORD) python3 scripts/scan_sim.py --netlist $(CHECK_NETLIST) --out $(BUILD_DIR)/scan_sim \
 	    --cells $(PLATFORM_DIR)/verilog/stdcell --simulator "$(SIM_SCAN)"
 
 reset-sim:
@@ -329,7 +416,7 @@ reset-sim:
 
 targets:
 	python3 scripts/check_targets.py --netlist $(CHECK_NETLIST) --synth $(NETLIST) \
-	    --floorplan $(BUILD_DIR)/2_floorplan.def --bench $(SIGNOFF_BENCH_LOGS)
+	    --floorplan $(LAYOUT_DIR)/2_floorplan.def --bench $(SIGNOFF_BENCH_LOGS)
 
 .PHONY: scan-sim reset-sim targets
 

@@ -154,7 +154,7 @@ if {$part eq "macro"} {
     }
 
     # outline and pins against the die of the final layout
-    lassign [die_of_def $build_dir/13_fill.def] die_x0 die_y0 die_x1 die_y1
+    lassign [die_of_def [env_or IN_DEF $build_dir/13_fill.def]] die_x0 die_y0 die_x1 die_y1
     set width  [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     if {abs($width - ($die_x1 - $die_x0)) > 1e-3 || abs($height - ($die_y1 - $die_y0)) > 1e-3} {
@@ -258,13 +258,28 @@ puts "VIEW PASS netlist: [llength [get_cells *]] instances linked"
 
 # spare listing against the netlist and the final DEF
 if {$part eq "spares"} {
-    set def_path $build_dir/13_fill.def
+    set def_path [env_or IN_DEF $build_dir/13_fill.def]
+
+    # registers that a change made of spares
+    set renamed {}
+    set record [env_or ECO_RECORD ""]
+    if {$record ne ""} {
+        set handle [open $record]
+        while {[gets $handle line] >= 0} {
+            if {[lindex $line 0] eq "renamed"} {
+                dict set renamed [lindex $line 2] [lindex $line 1]
+            }
+        }
+        close $handle
+    }
+
     set def_cells {}
     set handle [open $def_path]
     while {[gets $handle line] >= 0} {
         regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
         if {[string match "END COMPONENTS*" $line]} break
-        if {![regexp {^\s*- (spare_c\d{3}_\w+) (\S+)(.*)$} $line -> name cell rest]} continue
+        if {![regexp {^\s*- (\S+) (\S+)(.*)$} $line -> name cell rest]} continue
+        if {![regexp {^spare_c\d{3}_\w+$} $name] && ![dict exists $renamed $name]} continue
         if {[regexp {\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $rest -> x y orient]} {
             dict set def_cells $name [list $cell [expr {$x / double($units)}] [expr {$y / double($units)}] $orient]
         } else {
@@ -281,7 +296,8 @@ if {$part eq "spares"} {
     while {[gets $handle line] >= 0} {
         if {[regexp {^\s*(#|$)} $line]} continue
         lassign $line cluster name cell x y orient state
-        if {[llength $line] != 7 || ![regexp {^c\d{3}$} $cluster] || ![string match spare_${cluster}_* $name] ||
+        set spare_name [expr {[dict exists $renamed $name] ? [dict get $renamed $name] : $name}]
+        if {[llength $line] != 7 || ![regexp {^c\d{3}$} $cluster] || ![string match spare_${cluster}_* $spare_name] ||
             ![string is double -strict $x] || ![string is double -strict $y] ||
             $orient ni {N S E W FN FS FE FW} || $state ni {tie free used}} {
             fail "spare listing: unparsed line: $line"
@@ -289,7 +305,7 @@ if {$part eq "spares"} {
         if {[dict exists $listed $name]} {
             fail "spare listing: $name is listed twice"
         }
-        dict set listed $name 1
+        dict set listed $name $cluster
         dict incr counts $state
 
         set instance [get_cells -quiet $name]
@@ -333,7 +349,7 @@ if {$part eq "spares"} {
     }
     close $handle
 
-    set clusters [lsort -unique [lmap name [dict keys $listed] { lindex [split $name _] 1 }]]
+    set clusters [lsort -unique [dict values $listed]]
     foreach cluster $clusters {
         if {![dict exists $ties $cluster] || [dict get $ties $cluster] != 1} {
             fail "spare listing: cluster $cluster has no tie cell, or more than one"

@@ -27,9 +27,26 @@ proc spare_state {inst tie_net} {
     return free
 }
 
+# a spare that a change made into a register has that register's name
+set renamed {}
+set record [env_or ECO_RECORD ""]
+if {$record ne ""} {
+    set handle [open $record]
+    while {[gets $handle line] >= 0} {
+        if {[lindex $line 0] eq "renamed"} {
+            dict set renamed [lindex $line 2] [lindex $line 1]
+        }
+    }
+    close $handle
+}
+
 set clusters {}
 foreach inst [$block getInsts] {
-    if {![regexp {^spare_(c\d{3})_(\w+)$} [$inst getName] -> cluster role]} continue
+    set name [$inst getName]
+    if {[dict exists $renamed $name]} {
+        set name [dict get $renamed $name]
+    }
+    if {![regexp {^spare_(c\d{3})_(\w+)$} $name -> cluster role]} continue
     if {$role eq "tie"} {
         set state tie
     } else {
