@@ -350,6 +350,36 @@ def read_clusters(path):
     return clusters, faults
 
 
+def read_record(path):
+    """Spares taken and register pins rewired by a metal-only change, and the faults of its record."""
+    taken, rewired, faults = {}, [], []
+    try:
+        lines = path.read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        return taken, rewired, [f"cannot read the change record {path}: {error}"]
+    changes = 0
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        changes += 1
+        if words[0] == "taken" and len(words) >= 6 and re.fullmatch(r"c\d{3}", words[1]) \
+                and all(re.fullmatch(r"\w+=\S+", word) for word in words[5:]):
+            if words[2] in taken:
+                faults.append(f"{path.name} takes {words[2]} twice")
+            taken[words[2]] = {"cluster": words[1], "master": words[3],
+                               "pins": dict(word.split("=", 1) for word in words[5:])}
+        elif words[0] == "rewired" and len(words) == 5:
+            rewired.append(tuple(words[1:]))
+        elif words[0] == "renamed" and len(words) == 3:
+            pass
+        elif words[0] not in ("net", "branch") or len(words) != 2:
+            faults.append(f"{path.name} line {number} not understood: {line.strip()}")
+    if not changes:
+        faults.append(f"{path} records no change")
+    return taken, rewired, faults
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -363,11 +393,21 @@ def main():
     parser.add_argument("--pins", type=Path, default=REPO / "pins" / f"{DESIGN}.pins")
     parser.add_argument("--sites", type=Path, default=BUILD / "slice_sites.txt")
     parser.add_argument("--clusters", type=Path, default=BUILD / "spare_clusters.txt")
+    parser.add_argument("--eco-record", type=Path, default=os.environ.get("ECO_RECORD") or None)
     arguments = parser.parse_args()
 
     settings = tcl_settings(arguments.config)
     geometry = read_geometry(arguments.geometry)
     design = Def(arguments.def_file)
+
+    # a taken spare flop that a change renamed to its register is judged as the spare it was
+    if arguments.eco_record and arguments.eco_record.is_file():
+        for line in arguments.eco_record.read_text().splitlines():
+            words = line.split()
+            if len(words) == 3 and words[0] == "renamed" and words[2] in design.components:
+                design.components[words[1]] = design.components.pop(words[2])
+                for net, terms in design.nets.items():
+                    design.nets[net] = [(words[1] if inst == words[2] else inst, pin) for inst, pin in terms]
     lefs = [PLATFORM / "lef" / f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "SL", "R")]
     lefs += [PLATFORM / "lef" / f"{master}.lef" for master in settings["ram_masters"].split()]
     cells = read_lefs(lefs)
@@ -692,6 +732,27 @@ def main():
     for cluster in sorted(set(members) - set(clusters)):
         faults.append(f"cluster {cluster} has {len(members[cluster])} cells in the layout but is not listed")
 
+    # spares taken by a metal-only change
+    taken = {}
+    if arguments.eco_record:
+        record = arguments.eco_record.name
+        taken, rewired, record_faults = read_record(arguments.eco_record)
+        faults += record_faults
+        for name, entry in sorted(taken.items()):
+            match = SPARE.match(name)
+            if name not in design.components or not match or match.group(2) == "tie":
+                faults.append(f"{record} takes {name}, which is no spare cell of the layout")
+            elif match.group(1) != entry["cluster"]:
+                faults.append(f"{record} gives {name} to cluster {entry['cluster']}")
+            elif design.components[name]["master"] != entry["master"]:
+                faults.append(f"{record} takes {name} as {entry['master']}, "
+                              f"the layout has {design.components[name]['master']}")
+        for inst, pin, _, new_net in rewired:
+            found = connections.get(inst, {}).get(pin)
+            if found != new_net:
+                faults.append(f"{record} rewires {inst} {pin} to {new_net}, the layout has "
+                              f"{f'net {found}' if found else 'no net'}")
+
     centres = {}
     for cluster in sorted(clusters):
         cluster_cells = members.get(cluster, {})
@@ -722,6 +783,24 @@ def main():
                 faults.append(f"{tie} does not drive {net}")
         for name in spares:
             master = cells[design.components[name]["master"]]
+            if name in taken:
+                tied = {pin for pin in master["inputs"] if connections[name].get(pin) == net}
+                driving = {pin for pin in master["outputs"]
+                           if connections[name].get(pin) and len(design.nets[connections[name][pin]]) > 1}
+                expected |= {(name, pin) for pin in tied}
+                if tied == master["inputs"] and not driving:
+                    faults.append(f"{name} is taken in {record} but still tied to {net} and open")
+                    continue
+                for pin in sorted(master["inputs"]):
+                    if not connections[name].get(pin):
+                        faults.append(f"{name} {pin} is on no net")
+                for pin, patch_net in sorted(taken[name]["pins"].items()):
+                    if pin in tied or pin in master["outputs"] - driving:
+                        faults.append(f"{name} {pin} is {'tied' if pin in tied else 'open'}, "
+                                      f"not on {patch_net} as {record} has it")
+                    elif pin not in master["inputs"] | master["outputs"]:
+                        faults.append(f"{record} names pin {pin}, which {name} does not have")
+                continue
             for pin in sorted(master["inputs"]):
                 expected.add((name, pin))
                 found = connections[name].get(pin)
@@ -797,9 +876,10 @@ def main():
     if farthest[1]:
         reach = f"at most {farthest[0]:.2f} um from a cluster (limit {SPARE_REACH} um)"
         details.append(f"farthest register {farthest[1]}, {farthest[0]:.2f} um from cluster {farthest[2]}")
+    in_use = f" ({len(taken)} taken by {arguments.eco_record.name})" if arguments.eco_record else ""
     report.check("spare cells", faults,
-                 f"{len(centres)} clusters ({len(clusters)} listed), {spare_count} spare cells of {spare_area:.1f} um2 "
-                 f"and {tie_count} tie cells of {tie_area:.1f} um2, {len(registers)} registers {reach}", details)
+                 f"{len(centres)} clusters ({len(clusters)} listed), {spare_count} spare cells of {spare_area:.1f} um2"
+                 f"{in_use} and {tie_count} tie cells of {tie_area:.1f} um2, {len(registers)} registers {reach}", details)
 
     # every shape inside the die
     text = Path(arguments.def_file).read_text()

@@ -121,6 +121,28 @@ def trace_chain(index, instances, drivers):
     return flops, inverted, None
 
 
+def read_taken(path):
+    """Instances that a metal-only change took from the spares, by its record."""
+    try:
+        lines = open(path).read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"cannot read the change record {path}: {error}")
+    taken = set()
+    renamed = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "taken" and len(words) >= 5:
+            taken.add(words[2].replace("\\", ""))
+        elif words[0] == "renamed" and len(words) == 3:
+            renamed[words[1].replace("\\", "")] = words[2].replace("\\", "")
+        elif not (words[0] == "rewired" and len(words) == 5 or words[0] in ("net", "branch") and len(words) == 2):
+            fail(f"{path} line {number} not understood: {line.strip()}")
+    # a taken flop that became a register of the change carries that register's name
+    return {renamed.get(name, name) for name in taken}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -128,6 +150,7 @@ def main():
     parser.add_argument("--simulator", default=os.environ.get("SIM_SCAN", ""))
     parser.add_argument("--cells", default=os.path.join(os.environ.get("PLATFORM_DIR", ""), "verilog", "stdcell"))
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--eco-record", default=os.environ.get("ECO_RECORD") or None)
     args = parser.parse_args()
 
     if not args.simulator:
@@ -173,18 +196,29 @@ def main():
     for name in scan_flops:
         if name not in on_chain:
             errors.append(f"scan flop {name} is on no chain")
-    # a spare flop stays off the chains with its clock on a tie cell
+    # a spare flop stays off the chains with its clock on a tie cell, or once a metal-only change took it
+    record = os.path.basename(args.eco_record) if args.eco_record else None
+    taken = read_taken(args.eco_record) if record else set()
+    for name in sorted(taken - set(instances)):
+        errors.append(f"{record} takes {name}, which the netlist does not have")
     spare_flops = []
+    taken_flops = []
     for name, (cell, pins) in instances.items():
         if not re.match(r"(DFF|DHL|DLL)", cell) or SYNCHRONIZER_STAGE.search(name):
             continue
         driver = drivers.get(pins.get("CLK", ""), ("", ""))[0]
         if SPARE_FLOP.match(name) and re.match(r"TIELO", instances.get(driver, ("", {}))[0]):
             spare_flops.append(name)
+        elif name in taken:
+            taken_flops.append(name)
         else:
-            errors.append(f"{name} is a register outside the chains, not a synchronizer stage and no tied spare")
+            errors.append(f"{name} is a register outside the chains, not a synchronizer stage and no tied spare"
+                          + (f", nor taken in {record}" if record else ""))
+    in_use = ""
+    if record:
+        in_use = f", {len(taken_flops)} taken spare flop{'' if len(taken_flops) == 1 else 's'}"
     print(f"netlist: {len(scan_flops)} scan flops, {len(on_chain)} on the chains, {len(spare_flops)} spare flops "
-          f"with a tied clock off them")
+          f"with a tied clock off them{in_use}")
 
     # simulation copy with the kit's model names
     os.makedirs(args.out, exist_ok=True)
