@@ -77,8 +77,9 @@ When ready is low
    * - port
      - ready is low when
    * - ``desc_ready``
-     - the descriptor queue and the port register hold four descriptors, ``CTRL.ENABLE`` is clear, or the
-       core is in reset
+     - the descriptor queue and the port register hold four descriptors, ``CTRL.ENABLE`` is clear, the
+       block is halted on a malformed descriptor (see Halt on a malformed descriptor), or the core is in
+       reset
    * - ``reftpl_ready``
      - the template queue of either list is full (a block's reference template waits for space), the
        reference side is starting a block (one cycle between blocks), no LIC descriptor is waiting for a
@@ -186,19 +187,20 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x4D485031
-     - block identifier
+     - 0x4D485032
+     - block identifier (release 1.1 and earlier read 0x4D485031)
    * - 0x04
      - ``CTRL``
      - RW
      - 0x1
      - bit 0 ``ENABLE``: descriptors are accepted; bit 1 ``CLEAR``: write 1 to clear ``BLOCKS`` and
-       ``LATENCY.MAX``, reads 0
+       ``LATENCY.MAX``, reads 0; bit 2 ``HALT``: stop accepting descriptors after a malformed one
    * - 0x08
      - ``STATUS``
      - RO
      - 0x1
-     - bit 0 ``IDLE``: no descriptor is open and no beat is in flight
+     - bit 0 ``IDLE``: no descriptor is open and no beat is in flight; bit 1 ``HALTED``: ``CTRL.HALT``
+       and ``ERROR.DESC`` are both set
    * - 0x0C
      - ``BLOCKS``
      - RO
@@ -235,6 +237,27 @@ state.
 ``ERROR.CODE`` has one bit for each faulty field: bit 0 ``wcode`` or ``hcode`` above 4, bit 1 ``tcode``
 above 6, bit 2 ``widx`` above 4, bit 3 ``extra`` of 3, bit 4 a reserved bit set.
 
+Halt on a malformed descriptor
+------------------------------
+
+With ``CTRL.HALT`` clear, a malformed descriptor is recorded in ``ERROR`` and the block goes on
+accepting descriptors, exactly as in release 1.1.
+With ``CTRL.HALT`` set, ``desc_ready`` falls at the first rising edge of ``clk_core`` after a malformed
+descriptor is transferred, and stays low while ``CTRL.HALT`` and ``ERROR.DESC`` are both set.
+At most one descriptor after the malformed one is therefore accepted, the one transferred at that next
+edge, and it is processed as usual, like the malformed descriptor itself with its fields replaced.
+``STATUS.HALTED`` reads 1 while ``CTRL.HALT`` and ``ERROR.DESC`` are both set.
+
+Writing 1 to ``ERROR.DESC``, or 0 to ``CTRL.HALT``, releases the halt: ``desc_ready`` rises within
+three clk_core cycles of the core receiving the write, as after ``CTRL.ENABLE`` is set, given space in
+the queue.
+If the core receives the write that sets ``CTRL.HALT`` at the edge at which the malformed descriptor is
+transferred, or earlier, the halt applies as above.
+If it receives the write later, while the error is still recorded, ``desc_ready`` falls within three
+clk_core cycles of the write, as for ``CTRL.ENABLE``.
+The firmware is expected to drain or realign the descriptor stream with the neighbor before it releases
+the halt.
+
 Register accesses against core activity
 ---------------------------------------
 
@@ -248,6 +271,16 @@ Register accesses against core activity
        of the core receiving the write
    * - ``ERROR`` cleared in the cycle in which a malformed descriptor is accepted
      - the new error is recorded
+   * - ``CTRL.HALT`` written in the cycle in which a malformed descriptor is accepted
+     - the halt applies to it: at most the descriptor at the next edge is accepted after it; a write one
+       cycle later lets at most two more through
+   * - ``ERROR`` cleared in the cycle in which a malformed descriptor is accepted, with ``CTRL.HALT`` set
+     - the new error is recorded and the block halts on it
+   * - ``CTRL.ENABLE`` and ``CTRL.HALT`` written together
+     - each takes effect as it would alone; ``desc_ready`` is high only with ``ENABLE`` set and no halt
+   * - core reset while halted
+     - ``CTRL.HALT`` and ``ERROR`` return to their reset values, and ``desc_ready`` is high in the first
+       cycle after the release
    * - ``CTRL.CLEAR`` in the cycle in which a block completes
      - the completion is counted after the clear: ``BLOCKS`` reads 1
    * - ``CTRL.CLEAR`` in the cycle in which a template latency is reported
