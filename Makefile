@@ -365,7 +365,7 @@ eco: $(ECO_DIR)/14_metal.odb $(ECO_DIR)/design.json
 	$(ECO_MAKE) views
 
 eco-gds-compare: eco
-	$(call run_logged,GDS_BEFORE=$(BASE_DIR)/$(DESIGN).gds GDS_AFTER=$(ECO_DIR)/$(DESIGN).gds GDS_REPORT=$(ECO_DIR)/gds_layers.txt \
+	$(call run_logged,OLD_GDS=$(BASE_DIR)/$(DESIGN).gds NEW_GDS=$(ECO_DIR)/$(DESIGN).gds OUT_REPORT=$(ECO_DIR)/gds_layers.txt THREADS=$(THREADS) \
 	    klayout -zz -r eco/compare_gds.py,23_gds_compare)
 	@tail -n 2 $(ECO_DIR)/gds_layers.txt
 

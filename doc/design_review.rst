@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, by working concrete cases
 through it: pin and area counts against the floorplan, the timing budgets across boundaries and corners,
 the clock, reset and power plans, and the design's own hazards.
-A second pass over the plan and the requirements added the cases B1 to B4.
+A second pass over the plan and the requirements added the cases B1 to B4, and a review of the register
+map of release 1.1 added C1.
 Each row gives the failing case, its severity, the fix and the test or run that covers it.
 Bench runs are named by their plusargs.
 
@@ -122,3 +123,15 @@ Bench runs are named by their plusargs.
      - A hypothesis queue behind the port register; ``hyp_ready`` follows only its free space, and the
        scheduler holds beats at issue, where every write slot is known.
      - ``test=short`` with random one-cycle gaps; the RAM wrapper's assertion
+   * - C1
+     - Review of the register map of release 1.1: a malformed descriptor sets ``ERROR.DESC`` once and the
+       block goes on accepting and processing every later descriptor. Where the neighbor has fallen out
+       of step, every later block is predicted from misaligned beats, and the firmware sees only the
+       first error and cannot stop the stream at it.
+     - serious
+     - ``CTRL.HALT`` stops the descriptor port from the edge after a malformed descriptor's transfer
+       until ``ERROR.DESC`` or ``CTRL.HALT`` is cleared, ``STATUS.HALTED`` shows it, and ``ID`` reads
+       0x4D485032 (release 1.2, made in metal on the spares of release 1.1).
+     - ``test=malformed``: the halt with the descriptor's offer swept across the write, ``ERROR`` cleared
+       in the same cycle, ``ENABLE`` and ``HALT`` together, a core reset while halted; ``test=regs``:
+       the register bits and both releases of the halt

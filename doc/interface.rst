@@ -261,6 +261,13 @@ the halt.
 Register accesses against core activity
 ---------------------------------------
 
+The core receives a register write at one rising edge of ``clk_core``, at which every field of the
+write takes effect.
+In this table a malformed descriptor counts as accepted, and a block as completed, at the edge at which
+the registers record it: the second edge after the descriptor's transfer and the first edge after the
+transfer of the block's last prediction beat.
+``CTRL.HALT`` acts on descriptors from their transfer edge, as the section on the halt states.
+
 .. list-table::
    :header-rows: 1
 
@@ -271,9 +278,9 @@ Register accesses against core activity
        of the core receiving the write
    * - ``ERROR`` cleared in the cycle in which a malformed descriptor is accepted
      - the new error is recorded
-   * - ``CTRL.HALT`` written in the cycle in which a malformed descriptor is accepted
-     - the halt applies to it: at most the descriptor at the next edge is accepted after it; a write one
-       cycle later lets at most two more through
+   * - ``CTRL.HALT`` received at the transfer edge of a malformed descriptor
+     - the halt applies to it: at most the descriptor at the next edge is accepted after it; a write
+       received one edge later lets at most two more through
    * - ``ERROR`` cleared in the cycle in which a malformed descriptor is accepted, with ``CTRL.HALT`` set
      - the new error is recorded and the block halts on it
    * - ``CTRL.ENABLE`` and ``CTRL.HALT`` written together

@@ -112,6 +112,12 @@ A malformed descriptor is still processed, with ``wcode``, ``hcode`` and ``widx`
 The first malformed descriptor after the ``ERROR`` register is cleared sets ``ERROR.DESC`` and records its
 tag and the error code of the interface description.
 This keeps the block in step with the neighbor, which sends beats for the block as it described it.
+Where the neighbor itself has fallen out of step, every later block is predicted from misaligned beats,
+so the firmware can set ``CTRL.HALT`` (from release 1.2) to stop the descriptor port at the first
+malformed descriptor.
+The port then accepts at most the descriptor at the next edge and nothing more until ``ERROR.DESC`` or
+``CTRL.HALT`` is cleared, and every descriptor that was accepted is processed as above.
+The interface description gives the edges.
 
 A block has ``B = (4 << wcode) * (4 << hcode) / 8`` beats in each pass.
 ``tcode`` is used only when ``lic0`` or ``lic1`` is set.
@@ -449,6 +455,11 @@ A pulse is high for one cycle.
    * - ``ctrl_enable``
      - registers, descriptor queue
      - ``CTRL.ENABLE``
+   * - ``ctrl_halt``, ``error_desc``
+     - registers, descriptor queue
+     - ``CTRL.HALT`` and ``ERROR.DESC``; the queue's ready register loads low while ``ctrl_halt`` is
+       set and ``error_desc``, ``desc_error`` or the check of the descriptor in the port register shows a
+       malformed descriptor
    * - ``par_slot_free``
      - scheduler, template side
      - no parameter set is reserved; falls the cycle after ``par_slot_take``
@@ -614,6 +625,23 @@ treats as unknown.
 The change has to count these faults as lost coverage, or make the flip-flop observable through an
 existing scan flop, and the test coverage figure is stated again for the changed layout.
 
+Release 1.2 is the first change made this way.
+Its RTL keeps to what the spares can build: the one new register (``CTRL.HALT``) has a synchronous
+reset and a load enable, which become gates in front of a plain spare flip-flop, since the spare
+flip-flops have neither a reset pin nor an enable, and the design's resets are synchronous anyway.
+Every other change of function is written as a term that joins an existing register's next-state logic
+at one point: ``CTRL.HALT`` joins the descriptor queue's ready register through its ``CTRL.ENABLE``
+term, and the three new read-data bits join the register bridge's read-data register at its data pins.
+The change takes 26 spares in 8 clusters, rewires five pins of existing cells and adds, removes, moves
+and resizes no cell.
+The taken flip-flop is named ``u_regs.ctrl_halt$_DFF_P_``, as synthesis of the changed RTL names the
+register, so that the equivalence check pairs it with the RTL.
+It is on no scan chain, so scan can neither load nor observe ``CTRL.HALT``.
+The 42 stuck-at faults on the pins of that flip-flop and of the six gates that feed only it are lost,
+and a fault whose test needs a known ``CTRL.HALT`` (on the gates that take its value into the ready
+and read-data terms) is left to ATPG, which sees the flip-flop as unknown.
+Every other register of the design stays on its chain.
+
 Power grid
 ==========
 
@@ -710,3 +738,10 @@ The pin-order file is final at the freeze.
      - equivalence with the RTL was inconclusive: the rounding bit's index could pass the end of the
        product in the reference (synthesis warning SV-276), and the offset sum's low bits, which the
        shift always discards, had no partner in the netlist
+   * - release 1.2, patch of the RTL in ``eco/``
+     - ``CTRL.HALT``, ``STATUS.HALTED`` and ``ID`` 0x4D485032, made in metal on the routed layout of
+       release 1.1; ``rtl/`` keeps the RTL of release 1.1, so that the layout of release 1.1 is rebuilt
+       as the base of the change
+     - a malformed descriptor set ``ERROR.DESC`` once and the block went on accepting and processing
+       every later descriptor, so a stream that had fallen out of step could not be stopped at its first
+       error, and software could not tell the revisions apart
