@@ -369,12 +369,29 @@ eco-gds-compare: eco
 	    klayout -zz -r eco/compare_gds.py,23_gds_compare)
 	@tail -n 2 $(ECO_DIR)/gds_layers.txt
 
-signoff-eco: eco eco-gds-compare
+# the abstract is the same as release 1.1's; the pins and their order are held by sign-off's frozen
+# check and by the floorplan check against the pin-order file
+eco-same-abstract: eco
+	@cmp $(BASE_DIR)/$(DESIGN).lef $(ECO_DIR)/$(DESIGN).lef \
+	    && echo "abstract: $(ECO_DIR)/$(DESIGN).lef is the same as release 1.1's" \
+	    || { echo "ECO FAIL the abstract differs from release 1.1's"; exit 1; }
+
+signoff-eco: eco eco-gds-compare eco-same-abstract
 	$(ECO_MAKE) signoff-run
 
 endif
 
-.PHONY: base-check eco eco-gds-compare signoff-eco
+# the worst setup and hold paths through the cells that the change took, on sign-off's parasitics
+eco-timing:
+	@for corner in SS FF; do \
+	    IN_DB=$(ECO_DIR)/14_metal.odb TRACE_CORNER=$$corner IN_SPEF=build/signoff/$(DESIGN)_eco/parasitics/$$corner.spef \
+	        ECO_RECORD=$(CHANGE_RECORD) OUT_REPORT=$(ECO_DIR)/patch_timing_$$corner.txt \
+	        $(PNR) eco/patch_timing.tcl > $(ECO_DIR)/patch_timing_$$corner.log 2>&1 \
+	        || { tail -n 20 $(ECO_DIR)/patch_timing_$$corner.log; exit 1; }; \
+	    cat $(ECO_DIR)/patch_timing_$$corner.txt; \
+	done
+
+.PHONY: base-check eco eco-gds-compare eco-same-abstract signoff-eco eco-timing
 
 # continuous integration
 CI_STEPS := signoff-function pytest flow equivalence early floorplan scan-sim reset-sim targets

@@ -398,3 +398,62 @@ The checks to run again are equivalence of the changed netlist with the changed 
 every corner in both modes with the changed leaf nets, the scan shift simulation, and the test notes.
 A spare flip-flop is no scan flop, so the faults of the logic that only it observes are lost to test,
 and the test coverage is stated again for the changed layout.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change on the routed layout of release 1.1, which keeps its cells, its fill,
+its pins and its outline.
+Its abstract is the same file as release 1.1's, and the pin-order file is unchanged.
+Every other view is written again from the changed layout.
+
+For the firmware and the owner of the neighboring partition it adds the following (the interface
+description, section "Halt on a malformed descriptor").
+
+.. list-table:: Register changes of release 1.2
+   :header-rows: 1
+
+   * - register
+     - field
+     - release 1.1
+     - release 1.2
+   * - ``ID``
+     - all
+     - 0x4D485031
+     - 0x4D485032
+   * - ``CTRL``
+     - bit 2 ``HALT``
+     - reads 0, ignores writes
+     - read-write, reset 0: with it set, ``desc_ready`` falls at the edge after a malformed descriptor's
+       transfer and stays low while ``ERROR.DESC`` is set
+   * - ``STATUS``
+     - bit 1 ``HALTED``
+     - reads 0
+     - ``CTRL.HALT`` and ``ERROR.DESC`` both set
+
+A firmware that writes ``CTRL`` with bit 2 clear sees the behaviour of release 1.1 in every case.
+With ``HALT`` set, at most one descriptor is accepted after a malformed one, so the neighbor has to
+expect ``desc_ready`` to stay low until the firmware has cleared ``ERROR.DESC`` or ``CTRL.HALT``.
+
+The change was made by these steps, each a make target on the committed files.
+
+1. ``make views`` builds release 1.1 from ``rtl/`` and the flow, and ``make base-check`` holds its final
+   DEF to the one recorded for release 1.1 (its SHA-256 in ``eco/release_1_1.sha256``).
+2. The RTL and bench patches in ``eco/`` are applied to a copy in ``build/eco/src``, and the changed RTL
+   is synthesized as the reference of the change.
+3. The patch logic ``eco/halt_patch.sv`` states the change as terms in front of five pins of release
+   1.1 (``eco/halt_patch.ports``). Synthesis maps it onto the functions that a spare cluster holds.
+4. ``eco/map_patch.py`` places each patch cell on the nearest free spare of its cell from the spare
+   listing, picks the nearest leaf of the core clock tree and of the core reset tree, and writes the
+   connection edits and the change record ``build/eco/change_record.txt``.
+5. ``eco/metal_eco.tcl`` applies the edits to release 1.1's final database, takes the wiring off the
+   changed nets, holds every other net as special wiring, and routes the changed nets alone on M2 to M4.
+6. ``eco/splice_def.py`` puts the routed nets into release 1.1's final DEF, leaving every other line as
+   it was, and renames the taken flip-flop to the register that synthesis of the changed RTL names.
+7. ``make eco`` writes every view from the changed layout and reads it back, and ``make signoff``
+   signs it off with ``signoff/osmanthus_mhp_eco.toml``.
+
+The change record lists each taken spare with its cluster, its cell and the patch cell that it stands
+for, each rewired pin with its old and new net, the renamed flip-flop and every rerouted net.
+The spare listing of release 1.2 marks the 26 taken spares as used, the flip-flop under its register
+name, and its read-back fails on a taken spare listed as free.

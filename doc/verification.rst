@@ -30,7 +30,11 @@ Testbench runs
    * - ``test=tpl_ahead``
      - reference templates two blocks and a full queue ahead, N = 4 templates far ahead of late hypotheses
    * - ``test=malformed``
-     - every kind of malformed descriptor, the ``ERROR`` register
+     - every kind of malformed descriptor, the ``ERROR`` register; from release 1.2 the halt: the
+       descriptor's offer swept across a ``CTRL.HALT`` write (at most one descriptor after the malformed
+       one when the write is received at or before its transfer edge, two when one edge later),
+       ``ERROR`` cleared in that cycle, ``ENABLE`` and ``HALT`` written together, a core reset while
+       halted, both releases of the halt
    * - ``test=core_reset``
      - core resets in mid-traffic at random times within a cycle, access in the first cycle after release
    * - ``test=fabric_reset``
@@ -39,7 +43,8 @@ Testbench runs
      - both resets at their minimum length from a random start, alone and together in mid-traffic, and in
        each cycle of a register write and read
    * - ``test=regs``
-     - every register over AHB
+     - every register over AHB, with ``CTRL.HALT`` read back, ``STATUS.HALTED`` while halted on a
+       malformed descriptor, and the release by ``ERROR``
    * - ``test=latency``
      - the template latency at the ports, compared with the limit and with ``LATENCY.LAST``
 
@@ -53,6 +58,14 @@ netlist from a random start (seed 2, every test) failed on a change at 5.37 ns, 
 the reset reached the slave.
 The RTL holds assertions that each template accumulator adds its addend in one cycle and that no buffer
 RAM is read and written in one cycle.
+
+From release 1.2 every run checks in each cycle that ``desc_ready`` is low while ``CTRL.HALT`` and
+``ERROR.DESC`` are both set, and the release runs check ``ID`` 0x4D485032.
+The bench sees only the ports, so it cannot tell the edge at which the core receives a write.
+It takes the edge that a ``CTRL.CLEAR`` in the same write shows as the earliest, and requires one edge
+between that and the response at which every halt trial of the sweep fits.
+A halt that acts one edge late still fits that window in the sweep, and is caught only where ``ENABLE``
+and ``HALT`` are written together with an error recorded.
 
 The run ``test=latency`` measures the template latency without the ``LATENCY`` register.
 It holds the last reconstructed beat of each LIC block without extra hypotheses until every earlier
@@ -146,6 +159,21 @@ Own checks
    * - spare-cell clusters, their tie nets and their reach to the registers
      - ``ci-floorplan``, ``final-floorplan``
      - a routed DEF without cluster c000, and one with a spare input taken off its tie net
+   * - the base of a metal-only change is the final DEF of release 1.1
+     - ``base-check``
+     - a final DEF with one line added
+   * - release 1.2: the taken spares and rewired pins of the change record, on the routed layout
+     - ``final-floorplan`` with ``ECO_RECORD``
+     - a record without one taken gate (the gate's inputs are then off its tie net)
+   * - release 1.2: a taken flip-flop is off the chains only where the change record lists it
+     - ``scan-sim`` with ``ECO_RECORD``
+     - a record without the taken flip-flop
+   * - release 1.2: the spare listing marks the taken spares as used
+     - ``make views`` (read-back)
+     - a listing with the taken spares as free
+   * - release 1.2: the GDS against release 1.1's, layer by layer
+     - ``eco-gds-compare``
+     - a copy of release 1.1's GDS with one M3 shape moved by 0.2 um (reports M3 alone)
 
 The spare-cell item of the floorplan check runs on the placed layout in CI and on the routed layout at
 sign-off.
