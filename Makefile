@@ -269,9 +269,11 @@ signoff: views signoff-eco
 signoff-base: $(FINAL_DEF) $(GDS_FILE) views
 	@$(MAKE) --no-print-directory signoff-run
 
+# The sign-off command runs without the calling make's variables, which the make calls of its faults
+# would otherwise inherit.
 signoff-run:
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=1; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(BUILD_DIR)/$(DESIGN).v; then \
 	        echo "PASS $$check"; else echo "FAIL $$check"; failed=1; fi; \
@@ -316,6 +318,11 @@ ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 CHANGE_RECORD := $(ECO_DIR)/change_record.txt
 SPARE_MASTERS := INVx2_ASAP7_75t_L,BUFx4_ASAP7_75t_L,NAND2x1_ASAP7_75t_L,NOR2x1_ASAP7_75t_L,XOR2x2_ASAP7_75t_L,AOI21x1_ASAP7_75t_L,OAI21x1_ASAP7_75t_L,DFFHQNx1_ASAP7_75t_L
 
+base-check:
+	@sha256sum $(BASE_FINAL).def | cut -d' ' -f1 | cmp -s - eco/release_1_1.sha256 \
+	    && echo "base: $(BASE_FINAL).def is the final DEF of release 1.1" \
+	    || { echo "ECO FAIL $(BASE_FINAL).def differs from the final DEF of release 1.1"; exit 1; }
+
 # the rules of the change are read only by the make that runs in the release 1.1 folder
 ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(ECO_SRC)/applied: $(call design_list,d["files"] + d["bench"]["files"]) design.json $(ECO_PATCHES)
@@ -330,11 +337,6 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/applied
 	    d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
 	    d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
 	    print(json.dumps(d, indent=2))' $(ECO_SRC)/design.json $(ECO_SRC) > $@
-
-base-check: $(BASE_FINAL).def
-	@sha256sum $(BASE_FINAL).def | cut -d' ' -f1 | cmp -s - eco/release_1_1.sha256 \
-	    && echo "base: $(BASE_FINAL).def is the final DEF of release 1.1" \
-	    || { echo "ECO FAIL $(BASE_FINAL).def differs from the final DEF of release 1.1"; exit 1; }
 
 # synthesis of the changed RTL, the reference of the change's equivalence check
 $(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied FORCE

@@ -15,3 +15,19 @@ osmanthus_mhp,setup_slack_ns,0.038658
 osmanthus_mhp,synth_cells,38103
 osmanthus_mhp,timed_endpoints,40973
 osmanthus_mhp,wire_length_um,347025
+osmanthus_mhp_eco,bench_cycles,12301
+osmanthus_mhp_eco,bench_samples_per_cycle,7.992
+osmanthus_mhp_eco,bench_template_latency_max,16
+osmanthus_mhp_eco,cell_area_um2,7409.67
+osmanthus_mhp_eco,core_area_um2,22375.6
+osmanthus_mhp_eco,die_area_um2,22535.8
+osmanthus_mhp_eco,excepted_endpoints,298
+osmanthus_mhp_eco,exceptions,14
+osmanthus_mhp_eco,hold_slack_ns,0.007949
+osmanthus_mhp_eco,max_delays_ns,0.84175
+osmanthus_mhp_eco,period_ns,0.84175
+osmanthus_mhp_eco,power_mw,63.497
+osmanthus_mhp_eco,setup_slack_ns,0.038658
+osmanthus_mhp_eco,synth_cells,37216
+osmanthus_mhp_eco,timed_endpoints,40975
+osmanthus_mhp_eco,wire_length_um,347780
