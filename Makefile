@@ -11,6 +11,7 @@ LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 
 include tools/tools.mk
+include tools/checks.mk
 
 export DESIGN BUILD_DIR FLOW_HOME PLATFORM_DIR THREADS NETLIST SDC_FUNC SDC_SHIFT
 
@@ -361,7 +362,7 @@ $(ECO_DIR)/14_metal.odb $(ECO_DIR)/14_metal.def &: $(ECO_DIR)/routed_nets.def $(
 # views, sign-off and the own checks of the change, in the build folder of the change
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) FINAL=$(ECO_DIR)/14_metal RTL_FILES="$(ECO_RTL)" \
     SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_eco ECO_RECORD=$(CHANGE_RECORD) \
-    LAYOUT_DIR=$(BASE_DIR) DESIGN_JSON=$(ECO_DIR)/design.json SIGNOFF_BENCH_LOGS=build/signoff/$(DESIGN)_eco/bench
+    LAYOUT_DIR=$(BASE_DIR) DESIGN_JSON=$(ECO_DIR)/design.json TB_DIR=$(ECO_SRC)/tb SIGNOFF_BENCH_LOGS=build/signoff/$(DESIGN)_eco/bench
 
 eco: $(ECO_DIR)/14_metal.odb $(ECO_DIR)/design.json
 	$(ECO_MAKE) views
@@ -424,6 +425,7 @@ CHECK_NETLIST ?= $(BUILD_DIR)/$(DESIGN).v
 SIGNOFF_BENCH_LOGS ?= build/signoff/$(DESIGN)/bench
 LAYOUT_DIR ?= $(BUILD_DIR)
 DESIGN_JSON ?= design.json
+TB_DIR ?= tb
 ECO_RECORD ?=
 
 scan-sim:
@@ -431,7 +433,10 @@ scan-sim:
 	    --cells $(PLATFORM_DIR)/verilog/stdcell --simulator "$(SIM_SCAN)"
 
 reset-sim:
-	python3 scripts/reset_sim.py --out $(BUILD_DIR)/reset_sim --simulator "$(SIM_RESET)"
+	python3 scripts/reset_sim.py --out $(BUILD_DIR)/reset_sim --simulator "$(SIM_RESET)" \
+	    --design $(DESIGN_JSON) --tb-dir $(TB_DIR)
+	python3 scripts/reset_sim.py --traffic --out $(BUILD_DIR)/reset_traffic --simulator "$(SIM_RESET_TRAFFIC)" \
+	    --random-start "$(SIM_RANDOM_START)" --design $(DESIGN_JSON) --tb-dir $(TB_DIR)
 
 targets:
 	python3 scripts/check_targets.py --netlist $(CHECK_NETLIST) --synth $(NETLIST) \

@@ -838,3 +838,15 @@ index 8f1785e..c24f918 100644
      blocks_since_clear = 0;
      lic_since_clear = 1'b0;
      reg_expect(REG_CTRL, 32'h1, "CTRL after CLEAR");
+diff --git a/tb/reset_x_tb.sv b/tb/reset_x_tb.sv
+--- a/tb/reset_x_tb.sv
++++ b/tb/reset_x_tb.sv
+@@ -216,7 +216,7 @@
+     join
+ 
+     repeat (8) @(posedge clk_fabric);
+-    expect_read(32'h00, 32'h4D48_5031);
++    expect_read(32'h00, 32'h4D48_5032);
+     ahb_access(1'b1, 32'h1C, 32'h5A5A_0F0F, data);
+ 
+     // each reset alone

@@ -114,7 +114,6 @@ module reset_x_tb;
   end
 
   initial begin
-    $assertoff(0, dut);
     @(negedge rst_core_n);
     core_edges = 0;
     forever @(posedge clk_core) core_edges++;
@@ -125,36 +124,6 @@ module reset_x_tb;
     fabric_edges = 0;
     forever @(posedge clk_fabric) fabric_edges++;
   end
-
-  // assertions judge nothing before the first reset, since the start state is unknown
-  initial begin
-    wait (core_edges >= 3 && fabric_edges >= 3);
-    $asserton(0, dut);
-  end
-
-  // clock gates, each watched by a bound checker below against the core reset as the pin gives it
-  int gates_watched = 0;
-  int gate_faults = 0;
-  logic core_sync1 = 1'b0;
-  logic core_in_reset = 1'b0;
-
-  always @(posedge clk_core) begin
-    core_sync1 <= !rst_core_n;
-    core_in_reset <= core_sync1;
-  end
-
-  bind mhp_clock_gate reset_x_gate_check u_reset_x_check (
-    .clk      (clk),
-    .enable   (enable),
-    .gated_clk(gated_clk)
-  );
-
-  function automatic void gate_fault(string place, string what);
-    gate_faults++;
-    if (gate_faults <= MAX_REPORTS) begin
-      $display("%0.3f ns %s: %s", $realtime, place, what);
-    end
-  endfunction
 
   function automatic void report(string domain, string values);
     unknown_samples++;
@@ -234,6 +203,8 @@ module reset_x_tb;
   // both resets at their minimum lengths, released apart
   initial begin
     logic [31:0] data;
+    int gates_watched;
+    int gate_faults;
 
     repeat (3) @(posedge clk_core);
     #0.2;
@@ -264,6 +235,8 @@ module reset_x_tb;
     expect_read(32'h1C, 32'h0);
     repeat (40) @(posedge clk_core);
 
+    gates_watched = reset_rules::gates_watched;
+    gate_faults = reset_rules::faults;
     if (core_samples < 100 || fabric_samples < 40 || gates_watched < 100) begin
       failures++;
       $display("too few samples: %0d on clk_core, %0d on clk_fabric, %0d clock gates", core_samples, fabric_samples,
@@ -280,66 +253,6 @@ module reset_x_tb;
       $display("RESET PASS");
     end
     $finish;
-  end
-
-endmodule
-
-// No stream carries a transfer in this run, so once a reset has acted every gate but those of the
-// input port registers, which load whenever their ready output is high, must stay closed, and its
-// enable, which is the valid of the stage before, must be low.
-module reset_x_gate_check (
-  input logic clk,
-  input logic enable,
-  input logic gated_clk
-);
-
-  string place = $sformatf("%m");
-  logic input_port = 1'b0;
-  logic acted = 1'b0;
-  logic reset_before = 1'b0;
-  logic pulsed = 1'b0;
-  logic pulsed_unknown = 1'b0;
-
-  function automatic logic holds(string name);
-    for (int i = 0; i + name.len() <= place.len(); i++) begin
-      if (place.substr(i, i + name.len() - 1) == name) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  initial begin
-    input_port = holds("u_lane.u_port_gate") || holds("u_ref_port_gate") || holds("u_rec_port_gate");
-    reset_x_tb.gates_watched++;
-  end
-
-  always @(posedge gated_clk) begin
-    if (gated_clk === 1'b1) begin
-      pulsed = 1'b1;
-    end else begin
-      pulsed_unknown = 1'b1;
-    end
-  end
-
-  // the gate latches reset and enable while clk is low, so each edge follows the values
-  // seen at the falling edge before it
-  always @(negedge clk) begin
-    if (reset_before === 1'b1) begin
-      acted = 1'b1;
-      if (!pulsed) begin
-        reset_x_tb.gate_fault(place, "closed while its domain is in reset");
-      end
-    end
-    if (acted && !input_port && enable !== 1'b0) begin
-      reset_x_tb.gate_fault(place, $sformatf("enable %b after the reset with no transfer", enable));
-    end
-    if (acted && !input_port && reset_before === 1'b0 && (pulsed || pulsed_unknown)) begin
-      reset_x_tb.gate_fault(place, "open with nothing to load");
-    end
-    reset_before = reset_x_tb.core_in_reset;
-    pulsed = 1'b0;
-    pulsed_unknown = 1'b0;
   end
 
 endmodule
