@@ -126,8 +126,16 @@ section Resets.
 A random start is given to the RTL only in ``test=reset_min``, where both resets are applied together.
 A reset of one domain alone from a random start is not run, because the other domain's state is then
 undefined.
-The rules on pipeline valids and clock gates around a reset are checked on internal registers in the
-four-state reset simulation, which carries no stream traffic, and in mid-traffic only through the ports.
+The rules on pipeline valids and clock gates around a reset are checked on internal registers by
+checkers bound into every clock gate of the core (``tb/reset_rules.sv``).
+The four-state reset simulation applies them without stream traffic, and ``make reset-sim`` also
+compiles them with the testbench in ``test=core_reset``, ``test=fabric_reset`` and ``test=reset_min``,
+from an unknown and from a random start, armed from the first reset on.
+In traffic a valid must stay low after a reset until a stream transfer enters the core, and a gate may
+open outside a reset only in a cycle whose enable it latched high.
+No rule fired in traffic on the RTL of release 1.1 or 1.2 (9 core and 46 fabric resets in traffic over
+the four runs), and the lane and blend faults of the own checks below fail the traffic runs too.
+A fault of the fabric domain is not seen by these rules, because every clock gate is in the core.
 
 Own checks
 ==========
@@ -146,7 +154,7 @@ Own checks
    * - no control output unknown after each reset at its minimum length, four-state, from an unknown
        start; every clock gate open in each cycle of the core reset, and after it, with no transfer,
        closed with its enable low, except the gates of the input port registers
-     - ``reset-sim``
+     - ``reset-sim`` (and the same rules in the three reset runs of the testbench, in traffic)
      - an AHB slave whose ``hreadyout`` register has no reset; lane stage valids that reset to 1 or lose
        their reset; a lane gate that is always open; a blend read gate that is closed in reset or opens in
        every cycle
@@ -205,6 +213,8 @@ Mutants
 
 The sign-off command's mutant check, run on commit ``e2ddb8c``, catches 29 of the 30 drawn mutants and
 16 of the 20 drawn in control logic, against bars of 26 and 14.
+On the RTL and bench of release 1.2 (run 08) it gives the same figures; the four mutants drawn in the
+changed registers and descriptor queue are caught, and the survivors are the five below.
 The check judges a mutant by the runs of the testbench, which sees only the ports.
 The bridge's read data register, which loaded in every cycle of a handshake, is now caught in every run
 by the check on ``ahb_hrdata``.

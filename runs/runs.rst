@@ -80,6 +80,15 @@ Slack is at the slow corner in ps; hold is at the fast corner once a clock tree 
      - 0
      - 0
      - 13,589
+   * - 08
+     - ce10f4f
+     - metal-only change on run 07, GDS, sign-off PASS, release bars PASS
+     - +38.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 13,589
 
 Releases
 ========
@@ -105,4 +114,9 @@ To build a release again, check out the second commit and run ``make signoff``.
      - 07 (`record <07_release_1_1.rst>`__)
      - ``cdc5c9e``
      - ``162f902``
+     - SIGNOFF PASS, with the release bars
+   * - 1.2
+     - 08 (`record <08_release_1_2.rst>`__)
+     - ``ce10f4f`` (change on the layout of release 1.1)
+     - ``ce10f4f``
      - SIGNOFF PASS, with the release bars
