@@ -133,8 +133,8 @@ compiles them with the testbench in ``test=core_reset``, ``test=fabric_reset`` a
 from an unknown and from a random start, armed from the first reset on.
 In traffic a valid must stay low after a reset until a stream transfer enters the core, and a gate may
 open outside a reset only in a cycle whose enable it latched high.
-No rule fired in traffic on the RTL of release 1.1 or 1.2 (9 core and 46 fabric resets in traffic over
-the four runs), and the lane and blend faults of the own checks below fail the traffic runs too.
+No rule fired in traffic on the RTL of release 1.1 or 1.2 (14 core and 70 fabric resets in traffic
+over the four runs), and the lane and blend faults of the own checks below fail the traffic runs too.
 A fault of the fabric domain is not seen by these rules, because every clock gate is in the core.
 
 Own checks
