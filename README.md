@@ -95,6 +95,8 @@ The placed cells are made up as follows (`make hold-breakdown`, run 07).
 **Signed off, release 1.2**: the whole sign-off run of run 08 gives SIGNOFF PASS, with and without the
 release bars, and the project's own checks pass. A `make signoff` from a clean clone of `ce10f4f`
 rebuilt release 1.1 (identical final DEF), the change (identical final DEF) and the same figures.
+The same clone, brought to `464de41` (the reset rules in traffic and the documents), ran `make signoff`
+again with SIGNOFF PASS, the record of 18 figures met, and every own check passing.
 Releases 1.0 and 1.1 stay buildable from the commits in the table above.
 
 Closed:
