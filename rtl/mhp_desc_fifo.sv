@@ -7,6 +7,8 @@ module mhp_desc_fifo (
   input  logic [63:0] desc_data,
 
   input  logic        ctrl_enable,
+  input  logic        ctrl_halt,
+  input  logic        error_held,
 
   output logic        sd_valid,
   input  logic        sd_pop,
@@ -93,7 +95,7 @@ module mhp_desc_fifo (
       desc_error_code <= 5'd0;
       desc_error_tag <= 8'd0;
     end else begin
-      desc_error <= port_taken & (|error_code);
+      desc_error <= port_error;
       if (port_taken) begin
         desc_error_code <= error_code;
         desc_error_tag <= tag;
@@ -173,14 +175,21 @@ module mhp_desc_fifo (
   assign td_count = write_pointer - td_pointer;
   assign count = (sd_count > td_count) ? sd_count : td_count;
 
+  // halt from the cycle after a malformed descriptor is accepted until the error or the halt is cleared
+  logic port_error;
+  logic halt_block;
+
+  assign port_error = port_taken & (|error_code);
+  assign halt_block = ctrl_halt & (error_held | desc_error | port_error);
+
   // the descriptor taken at this edge is written one cycle later, so it holds a place already
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b1;
     end else if (desc_valid & ready_q) begin
-      ready_q <= ctrl_enable & (count_next < 3'd3);
+      ready_q <= ctrl_enable & ~halt_block & (count_next < 3'd3);
     end else begin
-      ready_q <= ctrl_enable & (count_next < 3'd4);
+      ready_q <= ctrl_enable & ~halt_block & (count_next < 3'd4);
     end
   end
 

@@ -9,6 +9,8 @@ module mhp_regs (
   output logic [31:0] reg_rdata,
 
   output logic        ctrl_enable,
+  output logic        ctrl_halt,
+  output logic        error_desc,
 
   input  logic        blk_done,
   input  logic [7:0]  blk_done_tag,
@@ -22,7 +24,7 @@ module mhp_regs (
   input  logic        desc_empty
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D48_5031;
+  localparam logic [31:0] BLOCK_ID = 32'h4D48_5032;
 
   localparam logic [3:0] ADDR_ID = 4'h0;
   localparam logic [3:0] ADDR_CTRL = 4'h1;
@@ -51,6 +53,14 @@ module mhp_regs (
       ctrl_enable <= 1'b1;
     end else if (write_ctrl) begin
       ctrl_enable <= reg_wdata[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_halt <= 1'b0;
+    end else if (write_ctrl) begin
+      ctrl_halt <= reg_wdata[2];
     end
   end
 
@@ -113,7 +123,6 @@ module mhp_regs (
   end
 
   // descriptor error capture, a new error wins over a clear in the same cycle
-  logic       error_desc;
   logic [4:0] error_code;
   logic [7:0] error_tag;
 
@@ -145,11 +154,15 @@ module mhp_regs (
   end
 
   // read
+  logic status_halted;
+
+  assign status_halted = ctrl_halt & error_desc;
+
   always_comb begin
     case (reg_addr)
       ADDR_ID: reg_rdata = BLOCK_ID;
-      ADDR_CTRL: reg_rdata = {31'd0, ctrl_enable};
-      ADDR_STATUS: reg_rdata = {31'd0, status_idle};
+      ADDR_CTRL: reg_rdata = {29'd0, ctrl_halt, 1'b0, ctrl_enable};
+      ADDR_STATUS: reg_rdata = {30'd0, status_halted, status_idle};
       ADDR_BLOCKS: reg_rdata = blocks;
       ADDR_LAST_TAG: reg_rdata = {23'd0, last_tag_valid, last_tag};
       ADDR_ERROR: reg_rdata = {8'd0, error_tag, 3'd0, error_code, 7'd0, error_desc};

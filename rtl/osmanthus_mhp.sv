@@ -129,6 +129,8 @@ module osmanthus_mhp #(
 
   // registers
   logic       ctrl_enable;
+  logic       ctrl_halt;
+  logic       error_desc;
   logic       blk_done;
   logic [7:0] blk_done_tag;
   logic       lat_valid;
@@ -149,6 +151,8 @@ module osmanthus_mhp #(
     .reg_wdata      (reg_wdata),
     .reg_rdata      (reg_rdata),
     .ctrl_enable    (ctrl_enable),
+    .ctrl_halt      (ctrl_halt),
+    .error_desc     (error_desc),
     .blk_done       (blk_done),
     .blk_done_tag   (blk_done_tag),
     .lat_valid      (lat_valid),
@@ -177,6 +181,8 @@ module osmanthus_mhp #(
     .desc_ready     (desc_ready),
     .desc_data      (desc_data),
     .ctrl_enable    (ctrl_enable),
+    .ctrl_halt      (ctrl_halt),
+    .error_held     (error_desc),
     .sd_valid       (sd_valid),
     .sd_pop         (sd_pop),
     .sd_data        (sd_data),

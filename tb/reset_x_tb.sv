@@ -216,7 +216,7 @@ module reset_x_tb;
     join
 
     repeat (8) @(posedge clk_fabric);
-    expect_read(32'h00, 32'h4D48_5031);
+    expect_read(32'h00, 32'h4D48_5032);
     ahb_access(1'b1, 32'h1C, 32'h5A5A_0F0F, data);
 
     // each reset alone
