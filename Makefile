@@ -6,7 +6,7 @@ THREADS ?= 4
 NETLIST := $(BUILD_DIR)/1_synth.v
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)_1300.toml
 LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 
@@ -206,7 +206,7 @@ views: $(HANDOFF_VIEWS) $(VIEWS_READ)/macro $(VIEWS_READ)/netlist $(VIEWS_READ)/
 
 # The port budgets of each constraint view against the sign-off run at the same corner. It reads
 # the sign-off folder, so it runs after the sign-off command, among the own checks.
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_1300
 
 views-budgets:
 	VIEW_PART=budgets SIGNOFF_DIR=$(SIGNOFF_DIR) $(PNR) flow/read_views.tcl
@@ -263,11 +263,7 @@ final-floorplan:
 	    --geometry $(LAYOUT_DIR)/floorplan_geometry.txt --clusters $(LAYOUT_DIR)/spare_clusters.txt \
 	    --sites $(LAYOUT_DIR)/slice_sites.txt
 
-# release 1.2, the change on the layout of release 1.1
-signoff: views signoff-eco
-
-# release 1.1 alone, on its own layout
-signoff-base: $(FINAL_DEF) $(GDS_FILE) views
+signoff: $(FINAL_DEF) $(GDS_FILE) views
 	@$(MAKE) --no-print-directory signoff-run
 
 # The sign-off command runs without the calling make's variables, which the make calls of its faults
@@ -304,98 +300,6 @@ path-trace: $(BUILD_DIR)/12_eco.odb
 
 .PHONY: final-floorplan picture hold-breakdown path-trace
 
-# release 1.2: a metal-only change on the routed layout of release 1.1
-# The RTL and bench of the change are patches applied to a copy, so that rtl/ and the layout
-# stages still rebuild release 1.1, which must match its recorded final DEF before the change.
-include tools/eco.mk
-ECO_DIR := build/eco
-BASE_DIR := build/$(DESIGN)
-BASE_FINAL := $(BASE_DIR)/13_fill
-BASE_SPARES := $(BASE_DIR)/$(DESIGN).spares
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(call design_list,d["files"]))
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-CHANGE_RECORD := $(ECO_DIR)/change_record.txt
-SPARE_MASTERS := INVx2_ASAP7_75t_L,BUFx4_ASAP7_75t_L,NAND2x1_ASAP7_75t_L,NOR2x1_ASAP7_75t_L,XOR2x2_ASAP7_75t_L,AOI21x1_ASAP7_75t_L,OAI21x1_ASAP7_75t_L,DFFHQNx1_ASAP7_75t_L
-
-base-check:
-	@sha256sum $(BASE_FINAL).def | cut -d' ' -f1 | cmp -s - eco/release_1_1.sha256 \
-	    && echo "base: $(BASE_FINAL).def is the final DEF of release 1.1" \
-	    || { echo "ECO FAIL $(BASE_FINAL).def differs from the final DEF of release 1.1"; exit 1; }
-
-# the rules of the change are read only by the make that runs in the release 1.1 folder
-ifneq ($(BUILD_DIR),$(ECO_DIR))
-$(ECO_SRC)/applied: $(call design_list,d["files"] + d["bench"]["files"]) design.json $(ECO_PATCHES)
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
-	@touch $@
-
-# the design description of the change, naming the patched copies
-$(ECO_DIR)/design.json: $(ECO_SRC)/applied
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	    d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
-	    d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
-	    print(json.dumps(d, indent=2))' $(ECO_SRC)/design.json $(ECO_SRC) > $@
-
-# synthesis of the changed RTL, the reference of the change's equivalence check
-$(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied FORCE
-	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)"
-
-$(ECO_DIR)/patch.v: eco/halt_patch.sv tools/eco_synth.tcl tools/eco.mk
-	@mkdir -p $(ECO_DIR)
-	$(call run_logged,SPARE_MASTERS=$(SPARE_MASTERS) PATCH_TOP=halt_patch PATCH_RTL=eco/halt_patch.sv PATCH_NETLIST=$@ $(ECO_MAP),20_patch)
-
-$(ECO_DIR)/edits.tcl $(CHANGE_RECORD) &: $(ECO_DIR)/patch.v eco/halt_patch.ports eco/map_patch.py $(BASE_FINAL).def $(BASE_SPARES) \
-    $(ECO_DIR)/1_synth.v | base-check
-	python3 eco/map_patch.py --def $(BASE_FINAL).def --patch $(ECO_DIR)/patch.v --ports eco/halt_patch.ports \
-	    --spares $(BASE_SPARES) --synth $(ECO_DIR)/1_synth.v --edits $(ECO_DIR)/edits.tcl --record $(CHANGE_RECORD)
-
-$(ECO_DIR)/routed_nets.def: $(ECO_DIR)/edits.tcl $(BASE_FINAL).odb eco/metal_eco.tcl $(FLOW_SHARED)
-	$(call run_logged,IN_DB=$(BASE_FINAL).odb ECO_EDITS=$< OUT_DEF=$@ ECO_DRC=$(ECO_DIR)/21_route_drc.rpt $(PNR) eco/metal_eco.tcl,21_route)
-
-$(ECO_DIR)/14_metal.odb $(ECO_DIR)/14_metal.def &: $(ECO_DIR)/routed_nets.def $(CHANGE_RECORD) eco/splice_def.py eco/load_def.tcl
-	python3 eco/splice_def.py --base $(BASE_FINAL).def --routed $< --record $(CHANGE_RECORD) --out $(ECO_DIR)/14_metal.def
-	$(call run_logged,IN_DEF=$(ECO_DIR)/14_metal.def OUT_DB=$(ECO_DIR)/14_metal.odb $(PNR) eco/load_def.tcl,22_load)
-
-# views, sign-off and the own checks of the change, in the build folder of the change
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) FINAL=$(ECO_DIR)/14_metal RTL_FILES="$(ECO_RTL)" \
-    SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_eco ECO_RECORD=$(CHANGE_RECORD) \
-    LAYOUT_DIR=$(BASE_DIR) DESIGN_JSON=$(ECO_DIR)/design.json TB_DIR=$(ECO_SRC)/tb SIGNOFF_BENCH_LOGS=build/signoff/$(DESIGN)_eco/bench
-
-eco: $(ECO_DIR)/14_metal.odb $(ECO_DIR)/design.json
-	$(ECO_MAKE) views
-
-eco-gds-compare: eco
-	$(call run_logged,OLD_GDS=$(BASE_DIR)/$(DESIGN).gds NEW_GDS=$(ECO_DIR)/$(DESIGN).gds OUT_REPORT=$(ECO_DIR)/gds_layers.txt THREADS=$(THREADS) \
-	    klayout -zz -r eco/compare_gds.py,23_gds_compare)
-	@tail -n 2 $(ECO_DIR)/gds_layers.txt
-
-# the abstract is the same as release 1.1's; the pins and their order are held by sign-off's frozen
-# check and by the floorplan check against the pin-order file
-eco-same-abstract: eco
-	@cmp $(BASE_DIR)/$(DESIGN).lef $(ECO_DIR)/$(DESIGN).lef \
-	    && echo "abstract: $(ECO_DIR)/$(DESIGN).lef is the same as release 1.1's" \
-	    || { echo "ECO FAIL the abstract differs from release 1.1's"; exit 1; }
-
-signoff-eco: eco eco-gds-compare eco-same-abstract
-	$(ECO_MAKE) signoff-run
-
-endif
-
-# the worst setup and hold paths through the cells that the change took, on sign-off's parasitics
-eco-timing:
-	@for corner in SS FF; do \
-	    IN_DB=$(ECO_DIR)/14_metal.odb TRACE_CORNER=$$corner IN_SPEF=build/signoff/$(DESIGN)_eco/parasitics/$$corner.spef \
-	        ECO_RECORD=$(CHANGE_RECORD) OUT_REPORT=$(ECO_DIR)/patch_timing_$$corner.txt \
-	        $(PNR) eco/patch_timing.tcl > $(ECO_DIR)/patch_timing_$$corner.log 2>&1 \
-	        || { tail -n 20 $(ECO_DIR)/patch_timing_$$corner.log; exit 1; }; \
-	    cat $(ECO_DIR)/patch_timing_$$corner.txt; \
-	done
-
-.PHONY: base-check eco eco-gds-compare eco-same-abstract signoff-eco eco-timing
-
 # continuous integration
 CI_STEPS := signoff-function pytest flow equivalence early floorplan scan-sim reset-sim targets
 CI_AFTER_FLOW := equivalence early floorplan scan-sim targets
@@ -422,7 +326,7 @@ ci-targets: $(PLACED).v
 
 # own checks: scan shift through the chains of a netlist, four-state reset of the RTL, targets
 CHECK_NETLIST ?= $(BUILD_DIR)/$(DESIGN).v
-SIGNOFF_BENCH_LOGS ?= build/signoff/$(DESIGN)/bench
+SIGNOFF_BENCH_LOGS ?= build/signoff/$(DESIGN)_1300/bench
 LAYOUT_DIR ?= $(BUILD_DIR)
 DESIGN_JSON ?= design.json
 TB_DIR ?= tb

@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.84175,
-      "target_ns": 0.84175
+      "period_ns": 0.76923,
+      "target_ns": 0.76923
     },
     {
       "port": "clk_fabric",

@@ -64,10 +64,10 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # register bridge
 # fabric to core: the request synchronizer and the held address and write data, which are stable while the core captures them
-set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay 769.23 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # the two clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # core to fabric: the acknowledge and reset-state synchronizers and the held read data
-set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay 769.23 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # the two clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

@@ -1,10 +1,26 @@
-include = ["signoff/osmanthus_mhp.limits.toml", "signoff/osmanthus_mhp_common.toml"]
+# Release 2.0: the 1.30 GHz speed grade, laid out anew with release 1.2's function, as a drop-in for
+# release 1.2 (same outline, pins and pin order).
+include = ["signoff/osmanthus_mhp_1300.limits.toml", "signoff/osmanthus_mhp_common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/osmanthus_mhp/1_synth.v"
 def = "build/osmanthus_mhp/13_fill.def"
 gds = "build/osmanthus_mhp/osmanthus_mhp.gds"
+
+# release 1.2's margins that the grade keeps: hold at FF in both modes, and the macro's share of the
+# static drop (Osmanthus-MHP specification, section Power grid)
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0061
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0061
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
 
 # the project's own checks, each shown to fail on a damaged copy
 [[fault]]
@@ -102,7 +118,7 @@ says = "FAIL spare cells"
 [[fault]]
 name = "budgets_at_wrong_corner"
 build = "cp build/osmanthus_mhp/osmanthus_mhp_func_SS.sdc build/osmanthus_mhp/osmanthus_mhp_func_FF.sdc"
-command = "signoff run signoff/osmanthus_mhp.toml -j 4 --only slack --out build/signoff/budgets > build/signoff_budgets.log || true; make views-budgets SIGNOFF_DIR=build/signoff/budgets"
+command = "signoff run signoff/osmanthus_mhp_1300.toml -j 4 --only slack --out build/signoff/budgets > build/signoff_budgets.log || true; make views-budgets SIGNOFF_DIR=build/signoff/budgets"
 says = "VIEW FAIL budgets func FF: clk_core counts from"
 needs = ["build/osmanthus_mhp/13_fill.def"]
 

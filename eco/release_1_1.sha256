@@ -1,1 +1,0 @@
-174f3805fd55c63b7e22f99144f5a4015407f99691fab7e5371f76baa07ccc7a
