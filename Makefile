@@ -58,8 +58,8 @@ STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch de
     cts global_route detail_route eco fill
 VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl flow/view_parasitics.tcl flow/sdc_views.tcl \
     flow/spare_listing.tcl flow/read_views.tcl flow/read_gds.py scripts/scan_chains.py
-CHECK_SCRIPTS := flow/check_layout.tcl scripts/check_floorplan.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
-REPORT_SCRIPTS := flow/hold_breakdown.tcl flow/path_trace.tcl flow/picture.py
+CHECK_SCRIPTS := flow/check_layout.tcl scripts/check_floorplan.py scripts/abstract_pins.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
+REPORT_SCRIPTS := flow/hold_breakdown.tcl flow/path_trace.tcl flow/picture.py flow/census.tcl
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS) $(REPORT_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
 
 define layout_stage
@@ -256,7 +256,7 @@ early: $(PLACED).def
 
 # the sign-off command, then the project's own checks on the final layout, each run whatever the others gave
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-sim reset-sim targets final-floorplan views-budgets
+OWN_CHECKS := scan-sim reset-sim targets final-floorplan views-budgets same-abstract
 
 final-floorplan:
 	IN_DB=$(FINAL).odb IN_DEF=$(FINAL_DEF) ECO_RECORD=$(ECO_RECORD) python3 scripts/check_floorplan.py \
@@ -298,7 +298,22 @@ path-trace: $(BUILD_DIR)/12_eco.odb
 	$(call run_logged,TRACE_CORNER=$(TRACE_CORNER) TRACE_PATHS=$(TRACE_PATHS) $(PNR) flow/path_trace.tcl,path_trace)
 	@cat $(BUILD_DIR)/path_trace.txt
 
-.PHONY: final-floorplan picture hold-breakdown path-trace
+# setup endpoints at SS by class of logic, on a stage's database; sign-off's parasitics of a routed
+# one go in IN_SPEF
+CENSUS_DB ?= $(PLACED).odb
+CENSUS_LIMIT ?= 0
+IN_SPEF ?=
+census:
+	$(call run_logged,IN_DB=$(CENSUS_DB) IN_SPEF=$(IN_SPEF) CENSUS_LIMIT=$(CENSUS_LIMIT) \
+	    OUT_REPORT=$(BUILD_DIR)/census_$(notdir $(basename $(CENSUS_DB))).txt $(PNR) flow/census.tcl,census)
+	@cat $(BUILD_DIR)/census_$(notdir $(basename $(CENSUS_DB))).txt
+
+# release 2.0 keeps the outline, pins and pin layers of release 1.2
+ABSTRACT_REFERENCE := pins/release_1_2.abstract
+same-abstract: $(BUILD_DIR)/$(DESIGN).lef
+	python3 scripts/abstract_pins.py --lef $< --check $(ABSTRACT_REFERENCE)
+
+.PHONY: final-floorplan picture hold-breakdown path-trace census same-abstract
 
 # continuous integration
 CI_STEPS := signoff-function pytest flow equivalence early floorplan scan-sim reset-sim targets

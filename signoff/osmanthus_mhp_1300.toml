@@ -129,3 +129,11 @@ build = "make build/osmanthus_mhp/osmanthus_mhp.spares -o build/osmanthus_mhp/13
 command = "rm -f build/osmanthus_mhp/views_read/spares && make build/osmanthus_mhp/views_read/spares -o build/osmanthus_mhp/13_fill.odb -o build/osmanthus_mhp/13_fill.def"
 says = "VIEW FAIL spare listing lacks the netlist's spare spare_c000_xor0"
 needs = ["build/osmanthus_mhp/13_fill.odb", "build/osmanthus_mhp/13_fill.def", "build/osmanthus_mhp/osmanthus_mhp.v"]
+
+# a pin moved from where release 1.2 has it fails the abstract check
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/move_pin.py build/osmanthus_mhp/osmanthus_mhp.lef"
+command = "python3 scripts/abstract_pins.py --lef build/osmanthus_mhp/osmanthus_mhp.lef --check pins/release_1_2.abstract"
+says = "ABSTRACT FAIL pin desc_ready"
+needs = ["build/osmanthus_mhp/osmanthus_mhp.lef"]
