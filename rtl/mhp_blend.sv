@@ -6,7 +6,6 @@ module mhp_blend #(
   input  logic                test_mode,
   input  logic                issue_valid,
   input  logic [1:0]          issue_mode,
-  input  logic                issue_read,
   input  logic                issue_write,
   input  logic                issue_block_last,
   input  logic                issue_write_pair,
@@ -30,7 +29,6 @@ module mhp_blend #(
   localparam int LAST = 9;
 
   logic       pipe_valid [FIRST:LAST];
-  logic       pipe_read  [FIRST:READ];
   logic [1:0] pipe_mode  [FIRST:SUM-1];
   logic       pipe_write [FIRST:LAST];
   logic       pipe_last  [FIRST:LAST];
@@ -42,9 +40,6 @@ module mhp_blend #(
   // control pipeline shared by the slices
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int stage = FIRST; stage <= READ; stage++) begin
-        pipe_read[stage] <= 1'b0;
-      end
       for (int stage = FIRST; stage < SUM; stage++) begin
         pipe_mode[stage] <= 2'd0;
       end
@@ -57,15 +52,11 @@ module mhp_blend #(
       end
     end else begin
       pipe_valid[FIRST] <= issue_valid;
-      pipe_read[FIRST] <= issue_read;
       pipe_mode[FIRST] <= issue_mode;
       pipe_write[FIRST] <= issue_write;
       pipe_last[FIRST] <= issue_block_last;
       pipe_pair[FIRST] <= issue_write_pair;
       pipe_word[FIRST] <= issue_word;
-      for (int stage = FIRST + 1; stage <= READ; stage++) begin
-        pipe_read[stage] <= pipe_read[stage-1];
-      end
       for (int stage = FIRST + 1; stage < SUM; stage++) begin
         pipe_mode[stage] <= pipe_mode[stage-1];
       end
@@ -87,7 +78,7 @@ module mhp_blend #(
       .test_mode   (test_mode),
       .lane_result (lane_results[16*lane +: 16]),
       .read_word   (read_data[16*lane +: 16]),
-      .read_load   (pipe_read[READ]),
+      .read_load   (pipe_valid[READ]),
       .sum_mode    (pipe_mode[SUM-1]),
       .sum_load    (pipe_valid[SUM]),
       .value_load  (pipe_valid[SUM+1]),

@@ -16,16 +16,15 @@ module mhp_blend_slice (
   localparam logic [1:0] MODE_QUARTER = 2'd1;
   localparam logic [1:0] MODE_EIGHTH = 2'd2;
 
-  logic               read_clock;
-  logic signed [15:0] read_sample;
-  logic signed [15:0] lane_sample;
   logic signed [19:0] read_wide;
+  logic signed [19:0] read_term_next;
+  logic               read_clock;
+  logic signed [19:0] read_term;
+  logic signed [15:0] lane_sample;
   logic signed [19:0] lane_wide;
   logic               sum_pass;
   logic               sum_quarter;
   logic               sum_eighth;
-  logic signed [19:0] read_major;
-  logic signed [19:0] read_minor;
   logic signed [19:0] lane_term;
   logic signed [19:0] blend_sum_next;
   logic               sum_clock;
@@ -37,7 +36,22 @@ module mhp_blend_slice (
   logic [9:0]         output_sample;
   logic               result_clock;
 
+  // (8 - c) * v + c * h + 4 with c = 2 or -1, or 8 * h + 4 to pass the lane
+  // result through, with -h as an inverted copy and a carry in
+
   // second read stage, beside the lane
+  // The read term (8 - c) * v is formed here, where the beat's mode is already known, so that the
+  // sum stage adds two operands and not three. Every beat loads it, a pass beat with zero.
+  assign read_wide = 20'(signed'(read_word));
+
+  always_comb begin
+    case (sum_mode)
+      MODE_QUARTER: read_term_next = (read_wide <<< 2) + (read_wide <<< 1);
+      MODE_EIGHTH: read_term_next = (read_wide <<< 3) + read_wide;
+      default: read_term_next = 20'sd0;
+    endcase
+  end
+
   mhp_clock_gate u_read_gate (
     .clk      (clk),
     .enable   (read_load),
@@ -47,7 +61,7 @@ module mhp_blend_slice (
   );
 
   always_ff @(posedge read_clock) begin
-    read_sample <= read_word;
+    read_term <= read_term_next;
   end
 
   // blend selects, decoded a cycle ahead of the sum
@@ -63,18 +77,13 @@ module mhp_blend_slice (
     end
   end
 
-  // (8 - c) * v + c * h + 4 with c = 2 or -1, or 8 * h + 4 to pass the lane
-  // result through, with -h as an inverted copy and a carry in
-  assign read_wide = 20'(read_sample);
   assign lane_sample = lane_result;
   assign lane_wide = 20'(lane_sample);
 
-  assign read_major = ({20{sum_quarter}} & (read_wide <<< 2)) | ({20{sum_eighth}} & (read_wide <<< 3));
-  assign read_minor = ({20{sum_quarter}} & (read_wide <<< 1)) | ({20{sum_eighth}} & read_wide);
   assign lane_term = ({20{sum_quarter}} & (lane_wide <<< 1))
                    | ({20{sum_eighth}} & ~lane_wide)
                    | ({20{sum_pass}} & (lane_wide <<< 3));
-  assign blend_sum_next = read_major + read_minor + lane_term + 20'sd4 + 20'(sum_eighth);
+  assign blend_sum_next = read_term + lane_term + 20'sd4 + 20'(sum_eighth);
 
   mhp_clock_gate u_sum_gate (
     .clk      (clk),

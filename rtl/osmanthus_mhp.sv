@@ -378,7 +378,6 @@ module osmanthus_mhp #(
     .test_mode       (test_mode),
     .issue_valid     (issue_valid),
     .issue_mode      (issue_mode),
-    .issue_read      (issue_read),
     .issue_write     (issue_write),
     .issue_block_last(issue_block_last),
     .issue_write_pair(issue_write_pair),

@@ -20,7 +20,7 @@ QUEUE_DATA = ("entry_data", "pred_data")
 STAGES = [
     "port_sample", "pred_data", "queue_sample",
     "shadow_", "active_", "sample_", "product_", "scaled_", "weight_select", "weighted_", "lane_result",
-    "read_sample", "blend_sum", "sum_", "blend_value", "slice_result",
+    "read_term", "blend_sum", "sum_", "blend_value", "slice_result",
     "entry_data",
 ]
 
