@@ -269,8 +269,9 @@ nine edges later.
      - cycles
    * - products from the template queue word already read ahead
      - 1
-   * - four-sample sums, and accumulation with the solver's list 0 operands registered beside it
-     - 2
+   * - sums of two product pairs, then the four-sample sums, and accumulation with the solver's list 0
+       operands registered beside it
+     - 3
    * - ``Sx * Sy`` as two 18x9 halves, their sum, and the numerator
      - 3
    * - scale: four 37x4 quarters of the product with the reciprocal, their sum, shift, then rounding and clip
@@ -282,7 +283,7 @@ nine edges later.
    * - distribution trunk, lane-group registers and the shadow load
      - 3
    * - total (limit 24)
-     - 16
+     - 17
 
 The denominator, its normalization and its reciprocal are computed after the reference template, before
 the reconstructed template arrives, in one pipeline shared by both lists (list 1 one cycle behind), and

@@ -189,6 +189,13 @@ module mhp_tpl_stats (
   logic        c1_first;
   logic        c1_last;
 
+  logic        cross_pair_sum_clock;
+  logic [20:0] cross_pair_sum [2][2];
+  logic [11:0] cross_sample_sum_staged;
+  logic        pair_valid;
+  logic        pair_first;
+  logic        pair_last;
+
   logic        cross_product_sum_clock;
   logic [21:0] cross_product_sum [2];
   logic [11:0] cross_sample_sum_delayed;
@@ -700,9 +707,26 @@ module mhp_tpl_stats (
     cross_sample_sum <= 12'(rec_data_q[9:0]) + 12'(rec_data_q[19:10]) + 12'(rec_data_q[29:20]) + 12'(rec_data_q[39:30]);
   end
 
-  mhp_clock_gate u_cross_product_sum_gate (
+  // cross product pair sums
+  mhp_clock_gate u_cross_pair_sum_gate (
     .clk      (clk),
     .enable   (c1_valid),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(cross_pair_sum_clock)
+  );
+
+  always_ff @(posedge cross_pair_sum_clock) begin
+    for (int list = 0; list < 2; list++) begin
+      cross_pair_sum[list][0] <= 21'(cross_product[list][0]) + 21'(cross_product[list][1]);
+      cross_pair_sum[list][1] <= 21'(cross_product[list][2]) + 21'(cross_product[list][3]);
+    end
+    cross_sample_sum_staged <= cross_sample_sum;
+  end
+
+  mhp_clock_gate u_cross_product_sum_gate (
+    .clk      (clk),
+    .enable   (pair_valid),
     .reset    (rst),
     .test_mode(test_mode),
     .gated_clk(cross_product_sum_clock)
@@ -710,9 +734,9 @@ module mhp_tpl_stats (
 
   always_ff @(posedge cross_product_sum_clock) begin
     for (int list = 0; list < 2; list++) begin
-      cross_product_sum[list] <= 22'(cross_product[list][0]) + 22'(cross_product[list][1]) + 22'(cross_product[list][2]) + 22'(cross_product[list][3]);
+      cross_product_sum[list] <= 22'(cross_pair_sum[list][0]) + 22'(cross_pair_sum[list][1]);
     end
-    cross_sample_sum_delayed <= cross_sample_sum;
+    cross_sample_sum_delayed <= cross_sample_sum_staged;
   end
 
   // cross accumulators
@@ -743,6 +767,9 @@ module mhp_tpl_stats (
       c1_valid <= 1'b0;
       c1_first <= 1'b0;
       c1_last <= 1'b0;
+      pair_valid <= 1'b0;
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
       c2_valid <= 1'b0;
       c2_first <= 1'b0;
       c2_last <= 1'b0;
@@ -751,9 +778,12 @@ module mhp_tpl_stats (
       c1_valid <= rec_valid_q;
       c1_first <= cross_beat == 6'd0;
       c1_last <= cross_last_q;
-      c2_valid <= c1_valid;
-      c2_first <= c1_first;
-      c2_last <= c1_last;
+      pair_valid <= c1_valid;
+      pair_first <= c1_first;
+      pair_last <= c1_last;
+      c2_valid <= pair_valid;
+      c2_first <= pair_first;
+      c2_last <= pair_last;
       c3_done <= c2_done;
     end
   end
