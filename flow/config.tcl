@@ -158,7 +158,7 @@ set spare_clusters_file $build_dir/spare_clusters.txt
 set place_density   0.62
 set placed_utilization_limit 0.75
 set column_utilization_limit 0.80
-set place_seed      1
+set place_seed      [env_or PLACE_SEED 1]
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 # The kit's delay cells fall under *xp* but give two to three times a buffer's delay for their
 # area, so hold repair alone may use them. Port and slew buffers stay regular buffers.
@@ -167,13 +167,14 @@ set layer_adjustment 0.25
 
 # clock tree
 set repair_corners   {SS FF}
-set clock_buffer     BUFx12f_ASAP7_75t_L
+set clock_buffer     BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew   20
 set clock_max_slew   50
 
 # clock taps and scan order after the tree, in ps at FF
 set ram_clock_lead   40
+set reset_sync_clock_lead 0
 set scan_jump_band   2
 
 # timing repair after the tree and after global routing, in ps

@@ -53,12 +53,30 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL"} continue
         set ports [lmap bterm [$net getBTerms] { $bterm getName }]
         if {[llength $ports] && [lindex $ports 0] in {clk_core clk_fabric}} {
-            lappend ram_clock_pins [list $iterm [lindex $ports 0]]
+            lappend ram_clock_pins [list $iterm [lindex $ports 0] [list [$inst getName] [lindex $ports 0]] $ram_clock_lead]
             $iterm disconnect
         }
     }
 }
 puts "clock tree: [llength $ram_clock_pins] RAM clock pins held off the tree"
+
+# reset synchronizers
+# A reset pin's minimum input delay counts from the registers' mean clock arrival. A synchronizer
+# on a late leaf then needs hold buffers in shift mode, and those lengthen its functional bound
+# from the pin, so both stages of each reset synchronizer are tapped at the mean arrival like a RAM.
+foreach group {u_core_reset u_fabric_reset} {
+    foreach inst [$block getInsts] {
+        if {![string match "${group}.u_sync.*" [$inst getName]]} continue
+        set iterm [$inst findITerm CLK]
+        set ports [lmap bterm [[$iterm getNet] getBTerms] { $bterm getName }]
+        if {[llength $ports] != 1} {
+            error "[$inst getName] is not clocked straight from a clock port"
+        }
+        set port [lindex $ports 0]
+        lappend ram_clock_pins [list $iterm $port [list $group $port] $reset_sync_clock_lead]
+        $iterm disconnect
+    }
+}
 
 # clock trees
 set_wire_rc -clock -layer $clock_wire_layer
@@ -104,9 +122,8 @@ set leaves_of [dict create]
 set ram_nets [dict create]
 set ram_buffers 0
 foreach entry $ram_clock_pins {
-    lassign $entry iterm port
+    lassign $entry iterm port key
     set ram [$iterm getInst]
-    set key [list [$ram getName] $port]
     if {[dict exists $ram_nets $key]} {
         $iterm connect [dict get $ram_nets $key]
         continue
@@ -184,7 +201,7 @@ foreach port {clk_core clk_fabric} {
 }
 set tapped [dict create]
 foreach entry $ram_clock_pins {
-    lassign $entry iterm port
+    lassign $entry iterm port key lead
     set ram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set ram_buffer [[driver_of [$iterm getNet]] getInst]
     if {[dict exists $tapped [$ram_buffer getName]]} {
@@ -192,7 +209,7 @@ foreach entry $ram_clock_pins {
         continue
     }
     dict set tapped [$ram_buffer getName] 1
-    set target [expr {[dict get $register_mean $port] - $ram_clock_lead}]
+    set target [expr {[dict get $register_mean $port] - $lead}]
 
     set net [[$ram_buffer findITerm A] getNet]
     set tap [odb::dbInst_create $block $clock_master "[$ram_buffer getName]_tap"]
