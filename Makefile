@@ -3,6 +3,7 @@ BUILD_DIR := build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
+PLACE_SEED ?= 1
 NETLIST := $(BUILD_DIR)/1_synth.v
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
@@ -13,7 +14,7 @@ STAMPS := $(BUILD_DIR)/stamps
 include tools/tools.mk
 include tools/checks.mk
 
-export DESIGN BUILD_DIR FLOW_HOME PLATFORM_DIR THREADS NETLIST SDC_FUNC SDC_SHIFT
+export DESIGN BUILD_DIR FLOW_HOME PLATFORM_DIR THREADS PLACE_SEED NETLIST SDC_FUNC SDC_SHIFT
 
 .DELETE_ON_ERROR:
 .PHONY: all tool-versions synth floorplan pdn scan slice gpl stitch dpl flow flow-check placed-views \
@@ -64,7 +65,7 @@ FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK
 
 define layout_stage
 $(STAMPS)/$(2).sha256: flow/$(3).tcl $(4) $$(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(PNR_HOOK) FORCE
-	$$(call write_stamp,$(PNR) $(PLATFORM_DIR))
+	$$(call write_stamp,$(PNR) $(PLATFORM_DIR) seed $(PLACE_SEED))
 
 $(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).sha256
 	$$(call run_logged,IN_DB=$(filter %.odb,$(4)) OUT_DB=$$@ $(PNR) flow/$(3).tcl,$(1)_$(2))

@@ -3,10 +3,14 @@
 include = ["signoff/osmanthus_mhp_1300.limits.toml", "signoff/osmanthus_mhp_common.toml"]
 design = "design.json"
 
+# the layout's build folder; trial layouts are timed with -D layout=FOLDER
+[vars]
+layout = "build/osmanthus_mhp"
+
 [files]
-synth = "build/osmanthus_mhp/1_synth.v"
-def = "build/osmanthus_mhp/13_fill.def"
-gds = "build/osmanthus_mhp/osmanthus_mhp.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/13_fill.def"
+gds = "$layout/osmanthus_mhp.gds"
 
 # release 1.2's margins that the grade keeps: hold at FF in both modes, and the macro's share of the
 # static drop (Osmanthus-MHP specification, section Power grid)
