@@ -5,8 +5,9 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, by working concrete cases
 through it: pin and area counts against the floorplan, the timing budgets across boundaries and corners,
 the clock, reset and power plans, and the design's own hazards.
-A second pass over the plan and the requirements added the cases B1 to B4, and a review of the register
-map of release 1.1 added C1.
+A second pass over the plan and the requirements added the cases B1 to B4, a review of the register
+map of release 1.1 added C1, and a review of the plan of release 2.0 (the 1.30 GHz grade, its locked
+limits and its locked testbench, read against the budgets) added G1 to G5.
 Each row gives the failing case, its severity, the fix and the test or run that covers it.
 Bench runs are named by their plusargs.
 
@@ -131,7 +132,47 @@ Bench runs are named by their plusargs.
      - serious
      - ``CTRL.HALT`` stops the descriptor port from the edge after a malformed descriptor's transfer
        until ``ERROR.DESC`` or ``CTRL.HALT`` is cleared, ``STATUS.HALTED`` shows it, and ``ID`` reads
-       0x4D485032 (release 1.2, made in metal on the spares of release 1.1).
+       0x4D485032 (release 1.2, made in metal on the spares of release 1.1; ordinary RTL from release 2.0,
+       with the same function and ``ID``).
      - ``test=malformed``: the halt with the descriptor's offer swept across the write, ``ERROR`` cleared
        in the same cycle, ``ENABLE`` and ``HALT`` together, a core reset while halted; ``test=regs``:
        the register bits and both releases of the halt
+   * - G1
+     - A pending row ``*:*`` would match every configuration and check, so a 1.188 GHz configuration broken
+       by the new testbench, or any miss of the grade, would read SIGNOFF OPEN with no figure.
+     - serious
+     - The only allowed pending row is ``osmanthus_mhp_1300:*``. The 1.188 GHz configurations leave the
+       tree, and releases 1.0 to 1.2 are rebuilt from their commits.
+     - ``signoff lock``, which fails on a pending row outside the grade (run 09)
+   * - G2
+     - The testbench takes the lane-to-output depth (9) and the shadow-to-active depth (2) off the port
+       measurement and only holds ``LATENCY`` equal to the result, so a deeper lane with a ``LATENCY``
+       counter that counts one more would pass.
+     - serious
+     - The lanes keep their depth from scale and offset to the output, ``LATENCY`` counts to the shadow
+       load as section "Template latency" of the specification defines it, and the run record maps each
+       lane stage's content before and after.
+     - ``test=latency``; the lane stage map of run 09
+   * - G3
+     - Scaled by 841.75/769.23, release 1.2's drop of 0.86% and 0.76% becomes about 0.94% and 0.83% before
+       any added cells, close to the macro's 1.0% share, while the requirements' bar is 2%.
+     - moderate
+     - The 1.0% share stays a goal of the grade's sign-off configuration, and the integration notes say
+       whether the chip grid's share holds at the higher current.
+     - the drop check of run 09
+   * - G4
+     - Release 1.2's configuration held setup at SS to +24.4 ps. The grade names only hold, so its setup
+       bar would fall to 0 while the worst slack of one layout moves by about 10 ps with the placement
+       seed.
+     - moderate
+     - The +24.4 ps bar belonged to 1.188 GHz and is not carried. Setup is met under the 25 ps
+       uncertainty, hold at FF stays at least +6.1 ps in both modes, and the record gives the final
+       flow's worst setup slack at three placement seeds.
+     - sign-off of run 09 and its three-seed trial
+   * - G5
+     - Checked, no fault: the port budgets leave 404 ps (324 ps on the reconstructed template) to a port
+       register, RAM reads keep their capture register beside the RAM and two stages across, and the
+       template latency has 8 of 24 cycles free for the statistics unit and the solver.
+     - none
+     - none needed
+     - port budgets and template latency of run 09
