@@ -39,9 +39,9 @@ proc is_ram {pin} {
     string match fake* [get_property [get_property $pin instance] ref_name]
 }
 
-# late clock arrival (ps) at the clock pin of a path's launching register, 0 at a port
+# late clock arrival (ps) at the clock pin of a path's launching register, 0 at a port or with ideal clocks
 proc launch_arrival {start} {
-    if {[get_property $start is_port]} {
+    if {!$::built || [get_property $start is_port]} {
         return 0.0
     }
     foreach pin [get_pins -of_objects [get_property $start instance]] {
