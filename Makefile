@@ -233,6 +233,30 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
 
+# test=malformed on the synthesized and the final netlist, from a zero and a random start. It stands
+# in for sign-off's netlist runs of that test, whose simulator truncates $$realtime to whole time
+# units and so aligns the test's register-write sweep at the wrong clock phase.
+GATE_BENCH_RUNS := "+test=malformed" "+test=malformed +verilator+rand+reset+2 +verilator+seed+1"
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+gate-bench: $(NETLIST) $(BUILD_DIR)/$(DESIGN).v $(BENCH_FILES)
+	@failed=0; \
+	for netlist in $(NETLIST) $(BUILD_DIR)/$(DESIGN).v; do \
+	    dir=$(BUILD_DIR)/gate_bench/$$(basename $$netlist .v); rm -rf $$dir && mkdir -p $$dir; \
+	    sed -E 's/_ASAP7_75t_(L|SL|SRAM)\b/_ASAP7_75t_R/g' $$netlist > $$dir/netlist.v; \
+	    $(GATE_BENCH_BUILD) -Mdir $$dir/obj -o $(BENCH_TOP) $(CELL_MODELS) sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv \
+	        $$dir/netlist.v $(BENCH_FILES) > $$dir/build.log 2>&1 || { tail -n 20 $$dir/build.log; exit 1; }; \
+	    for words in $(GATE_BENCH_RUNS); do \
+	        log=$$dir/$$(echo "$$words" | sed -e 's/^+//' -e 's/[^A-Za-z0-9=]\{1,\}/_/g').log; \
+	        $$dir/obj/$(BENCH_TOP) $$words +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	        if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	            echo "PASS $$(basename $$netlist) $$words"; else echo "FAIL $$(basename $$netlist) $$words ($$log)"; failed=1; fi; \
+	    done; \
+	done; \
+	exit $$failed
+
+.PHONY: gate-bench
+
 # equivalence with the RTL, scan held in functional mode: the placed netlist, and the synthesized one
 define equivalence
 $(1)/passed: $(2) $(NETLIST) $(RTL_FILES) $(EQ_JOB) scripts/remove_outputs.py
@@ -257,7 +281,7 @@ early: $(PLACED).def
 
 # the sign-off command, then the project's own checks on the final layout, each run whatever the others gave
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-sim reset-sim targets final-floorplan views-budgets same-abstract
+OWN_CHECKS := scan-sim reset-sim targets final-floorplan views-budgets same-abstract bench gate-bench
 
 final-floorplan:
 	IN_DB=$(FINAL).odb IN_DEF=$(FINAL_DEF) ECO_RECORD=$(ECO_RECORD) python3 scripts/check_floorplan.py \
