@@ -23,9 +23,6 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 flow_source $platform/setRC.tcl
 
-# a further 5% on register-to-register paths leaves room for what placement and the clock tree lose
-set_layout_estimate -figures {derate 0.05}
-
 # cells barred from mapping
 # DFFHQx4 has no scan twin, and every flop must swap to SDFH after the floorplan
 set_dont_use {
