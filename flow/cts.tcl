@@ -270,7 +270,7 @@ proc next_scan_flop {net} {
             if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
                 return $inst
             }
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
@@ -378,14 +378,21 @@ for {set index 0} {$index <= $core_chains} {incr index} {
 }
 close $chain_report
 
-# buffers that a repair had put on a scan input and that now drive nothing
-foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
-    puts "scan order: removed [$inst getName], which drove nothing"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+# buffers and inverter pairs that a repair had put on a scan input and that now drive nothing
+# Timing repair at placement can rebuffer a flop's output with an inverter pair that also feeds the
+# next scan input, so the walk above follows inverters, and the chains are joined output to input.
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+        puts "scan order: removed [$inst getName], which drove nothing"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set removed 1
+    }
 }
 detailed_placement
 
