@@ -26,7 +26,11 @@ repair_design -slew_margin $test_enable_slew_margin
 set_case_analysis 0 [get_ports test_mode]
 
 # The timing repairs see test_mode as a constant and would take its buffers out again, so the
-# tree from the port through its buffers is kept as it stands.
+# tree from the port through its buffers is kept as it stands. No later repair sees its slew on the
+# routed wires, where a BUFx2 left by placement repair on a net across three lane columns reached
+# 351 ps at SS against the 320 ps limit while the placement estimate gave 75 ps, so every buffer of
+# the tree is at least a BUFx6f.
+set tree_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set frontier [list [[$block findBTerm test_mode] getNet]]
 while {[llength $frontier] > 0} {
     set net [lindex $frontier 0]
@@ -35,7 +39,11 @@ while {[llength $frontier] > 0} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![string match {BUF*} [[$inst getMaster] getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![string match {BUF*} $master]} continue
+        if {[regexp {^BUFx[234]_} $master]} {
+            $inst swapMaster $tree_buffer
+        }
         $inst setDoNotTouch 1
         lappend frontier [[$inst findITerm Y] getNet]
     }
