@@ -255,7 +255,19 @@ gate-bench: $(NETLIST) $(BUILD_DIR)/$(DESIGN).v $(BENCH_FILES)
 	done; \
 	exit $$failed
 
-.PHONY: gate-bench
+# Sign-off's coverage and mutant checks on the other eleven runs, which stand in while test=malformed
+# fails in sign-off's simulator; the design description differs from design.json in that run alone.
+STANDIN_DESIGN := $(BUILD_DIR)/design_standin.json
+
+coverage-standin:
+	@mkdir -p $(BUILD_DIR)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if p != "+test=malformed"]; \
+	    print(json.dumps(d, indent=2))' > $(STANDIN_DESIGN)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) -D description=$(STANDIN_DESIGN) \
+	    --only coverage,mutants --out build/signoff/standin
+
+.PHONY: gate-bench coverage-standin
 
 # equivalence with the RTL, scan held in functional mode: the placed netlist, and the synthesized one
 define equivalence
@@ -281,7 +293,7 @@ early: $(PLACED).def
 
 # the sign-off command, then the project's own checks on the final layout, each run whatever the others gave
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-sim reset-sim targets final-floorplan views-budgets same-abstract bench gate-bench
+OWN_CHECKS := scan-sim reset-sim targets final-floorplan views-budgets same-abstract bench gate-bench coverage-standin
 
 final-floorplan:
 	IN_DB=$(FINAL).odb IN_DEF=$(FINAL_DEF) ECO_RECORD=$(ECO_RECORD) python3 scripts/check_floorplan.py \

@@ -1,11 +1,12 @@
 # Release 2.0: the 1.30 GHz speed grade, laid out anew with release 1.2's function, as a drop-in for
 # release 1.2 (same outline, pins and pin order).
 include = ["signoff/osmanthus_mhp_1300.limits.toml", "signoff/osmanthus_mhp_common.toml"]
-design = "design.json"
+design = "$description"
 
-# the layout's build folder; trial layouts are timed with -D layout=FOLDER
+# the layout's build folder, and the design description; trial layouts are timed with -D layout=FOLDER
 [vars]
 layout = "build/osmanthus_mhp"
+description = "design.json"
 
 [files]
 synth = "$layout/1_synth.v"
@@ -141,3 +142,11 @@ build = "python3 tests/faults/move_pin.py build/osmanthus_mhp/osmanthus_mhp.lef"
 command = "python3 scripts/abstract_pins.py --lef build/osmanthus_mhp/osmanthus_mhp.lef --check pins/release_1_2.abstract"
 says = "ABSTRACT FAIL pin desc_ready"
 needs = ["build/osmanthus_mhp/osmanthus_mhp.lef"]
+
+# a netlist that reads the wrong descriptor bit fails the testbench on the netlists
+[[fault]]
+name = "gate_desc_bit_swapped"
+build = "sed -i -e '0,/(desc_data\\[0\\])/s//(desc_data[1])/' build/osmanthus_mhp/osmanthus_mhp.v"
+command = "make gate-bench -o build/osmanthus_mhp/1_synth.v -o build/osmanthus_mhp/osmanthus_mhp.v"
+says = "FAIL osmanthus_mhp.v +test=malformed"
+needs = ["build/osmanthus_mhp/1_synth.v", "build/osmanthus_mhp/osmanthus_mhp.v"]
