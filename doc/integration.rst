@@ -7,15 +7,17 @@ It abuts the motion-compensation and reconstruction partition on its north edge,
 stream port, and takes its AHB-Lite register port, scan, clocks and resets on its west edge.
 It is supplied through its M9 straps.
 
-Release 1.1 is the layout of run 07, built from commit ``cdc5c9e``, whose whole sign-off run passed at
-SS, TT and FF in the functional and scan-shift modes and passed again with the release bars (the run
-records, run 07).
-It has the RTL, outline and pin order of release 1.0 (run 06, commit ``e049a86``) and adds spare cells
-for metal-only changes.
-Every figure below is taken from run 07.
+Release 2.0 is the layout of run 09, the 1.30 GHz speed grade of the macro.
+It has the function and register map of release 1.2 and is laid out anew as a drop-in for it, with the
+outline, pins and pin order of release 1.2 (section "Release 2.0").
+Releases 1.0 to 1.2 run at 1.188 GHz and are rebuilt from their commits.
+Release 1.0 is the layout of commit ``e049a86`` (rebuilt by ``f8c55a5`` and ``535e045``), release 1.1
+that of ``cdc5c9e`` (rebuilt by ``162f902``), which adds spare cells for metal-only changes, and release
+1.2, a metal-only change on release 1.1, that of ``ce10f4f``, which also rebuilds it.
+Every figure below is taken from run 09 unless a release is named.
 Power and IR drop rest on the RAMs' typical-only Liberty and their stated power, so they are estimates.
 
-.. list-table:: Release figures (run 07)
+.. list-table:: Release figures (run 09)
    :header-rows: 1
 
    * - figure
@@ -25,19 +27,17 @@ Power and IR drop rest on the RAMs' typical-only Liberty and their stated power,
    * - core
      - 0.216 um inside the west and east edges and 0.27 um inside the south and north edges
    * - placed cells, cell area
-     - 43,918 and 4,546 tap cells, 7,410 um2
+     - 44,122 and 4,546 tap cells, 7,416.6 um2
+   * - SLVT cells
+     - 18.9% of the cells (limit 32%)
    * - spare cells
      - 89 clusters, 1,246 spares and 89 tie cells, 150.5 um2
    * - setup slack, functional mode
-     - +38.7 ps SS, +175 ps TT, +237 ps FF
+     - +21.5 ps, +136.7 ps, +191.1 ps (SS, TT, FF)
    * - hold slack, both modes
-     - +14.6 ps SS, +14.3 ps TT, +8.1 ps FF
+     - +24.2 ps, +14.5 ps, +8.3 ps (SS, TT, FF)
    * - clock skew, registers on port paths
-     - 22.2 ps, 12.8 ps from their mean
-   * - workload power at TT (estimate)
-     - 63.5 mW, of which 43.6 mW in the six RAMs
-   * - static IR drop of the macro (estimate)
-     - 0.86% on VDD, 0.76% on VSS
+     - 10.4 ps at SS (limit 38.5 ps)
 
 Pins
 ====
@@ -87,24 +87,9 @@ The static IR-drop limit of 2% of the supply is shared between the chip grid and
 drops add.
 The macro plans for at most 1.0% on each rail and leaves 1.0% to the chip grid (the specification,
 section "Power grid").
-The macro's share was measured with ideal supplies at its M9 pins, at the workload power with 3.5 mW on
-each 256x128 RAM and 1.5 mW on each 128x64 RAM.
-
-.. list-table:: IR-drop split (estimate)
-   :header-rows: 1
-
-   * - rail
-     - macro, planned
-     - macro, measured
-     - chip grid up to the M9 pins
-   * - VDD
-     - 1.0%
-     - 0.86% (6.0 mV, at the east template RAM)
-     - 1.0%
-   * - VSS
-     - 1.0%
-     - 0.76% (5.3 mV, at the east template RAM)
-     - 1.0%
+The macro's share is measured with ideal supplies at its M9 pins, at the workload power with the RAM
+power of the release's clock on each RAM.
+The measured figures of releases 1.1 and 2.0 are given in section "Release 2.0".
 
 Clocks
 ======
@@ -115,7 +100,7 @@ neighbor's 340 ps and 420 ps input budgets and 340 ps output budget are measured
 reaches the registers, that is from the pin arrival plus the insertion delay below.
 They assume that the registers on port paths lie within 30 ps of that mean at every corner.
 
-.. list-table:: Clock insertion delay, mean arrival at the registers (run 07)
+.. list-table:: Clock insertion delay, mean arrival at the port registers, from which the port budgets count (run 09)
    :header-rows: 1
 
    * - clock
@@ -125,19 +110,21 @@ They assume that the registers on port paths lie within 30 ps of that mean at ev
      - TT
      - FF
    * - ``clk_core``
-     - 841.75 ps
+     - 769.23 ps
      - 10 ns
-     - 261 ps
-     - 195 ps
-     - 158 ps
+     - 225.0 ps
+     - 173.6 ps
+     - 146.3 ps
    * - ``clk_fabric``
      - 2.5 ns
      - 10 ns
-     - 82 ps
-     - 59 ps
-     - 47 ps
+     - 82.2 ps
+     - 60.9 ps
+     - 49.5 ps
 
 These arrivals include a ``BUFx2`` driving the clock pin, as the constraints set it.
+Release 2.0 builds its trees of SLVT buffers where releases 1.0 to 1.2 used LVT, so its insertion delays
+are shorter than release 1.2's, and a chip-level tree must be balanced to them again.
 The Liberty views give the insertion delay without that driver, as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin against the slew at the pin, so a chip-level tree can be
 balanced to them directly.
@@ -158,7 +145,7 @@ its minimum length (the specification, section "Resets").
      - minimum length
      - alone, it
    * - ``rst_core_n``
-     - 16 clk_core cycles (13.5 ns)
+     - 16 clk_core cycles (12.3 ns)
      - clears the datapath, every queue, the core registers and the core side of the register bridge,
        holds every ready output and ``pred_valid`` low, and has the AHB slave answer every transfer
        with ERROR; the neighbor restarts its streams with a new descriptor
@@ -182,23 +169,17 @@ Shift runs at 100 MHz on both clocks.
    * - chains
      - clock
      - flops
-     - data at ``scan_out``
-   * - 0
+   * - 0 to 15
      - ``clk_core``
-     - 601
-     - inverted
-   * - 1 to 15
-     - ``clk_core``
-     - 602 each
-     - not inverted
+     - 609 (chain 0) or 610
    * - 16
      - ``clk_fabric``
      - 120
-     - not inverted
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 ASAP7 scan flops have an inverting output, so the data held in each flop alternates in polarity along a
-chain, and the scan listing gives the polarity of every flop.
+chain, and the scan listing gives the polarity of every flop and whether each chain inverts its data at
+``scan_out`` (release 2.0: chain 0 alone).
 
 Timing exceptions
 =================
@@ -221,17 +202,17 @@ it.
      - shift
      - test mode bypasses the reset synchronizers and opens every clock gate, and every scan flop takes
        its scan input
-   * - ``set_max_delay 841.75 -ignore_clock_latency`` from ``rst_core_n`` and ``rst_fabric_n``
+   * - ``set_max_delay 769.23 -ignore_clock_latency`` from ``rst_core_n`` and ``rst_fabric_n``
      - func
      - the reset pins are asynchronous and reach only the first stages of their synchronizers
    * - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_fabric_n``
      - func
      - a synchronizer input has no hold relation to its clock
-   * - ``set_max_delay 841.75 -ignore_clock_latency`` from clk_fabric to clk_core
+   * - ``set_max_delay 769.23 -ignore_clock_latency`` from clk_fabric to clk_core
      - func, shift
      - the request synchronizer and the held address and write data, which are stable while the core
        captures them
-   * - ``set_max_delay 841.75 -ignore_clock_latency`` from clk_core to clk_fabric
+   * - ``set_max_delay 769.23 -ignore_clock_latency`` from clk_core to clk_fabric
      - func, shift
      - the acknowledge and reset-state synchronizers and the held read data
    * - ``set_false_path -hold`` between the two clocks, both ways
@@ -248,7 +229,7 @@ under that lane's pins, and held fixed.
 ``make slice`` reruns that stage on the scan-swapped floorplan, and ``make route`` carries the layout on
 to the final database.
 ``make final-floorplan`` then checks that every register lies in its lane's column and within 2 um of its
-site (run 07: 5,584 registers, all on their sites).
+site (run 09: 5,616 registers, all at 0.00 um from their sites).
 
 Hand-off views
 ==============
@@ -351,8 +332,9 @@ every shape of the layout inside the die.
 Spare cells
 ===========
 
-Release 1.1 carries 89 clusters of spare cells for metal-only changes, each of fourteen spares and one
-tie cell abutted in one row (the specification, section "Spare cells").
+The macro carries clusters of spare cells for metal-only changes, each of fourteen spares and one tie
+cell abutted in one row (the specification, section "Spare cells").
+Release 1.1 has 89 clusters, and release 2.0 places them again for its own netlist by the same rules.
 Every input of a spare is on its cluster's tie net ``spare_cNNN_lo``, which the tie cell
 ``spare_cNNN_tie`` holds low, and every output is open.
 The spares, the tie cells and the tie nets are dont_touch and placed FIRM, and the spare flip-flops are
@@ -399,8 +381,69 @@ every corner in both modes with the changed leaf nets, the scan shift simulation
 A spare flip-flop is no scan flop, so the faults of the logic that only it observes are lost to test,
 and the test coverage is stated again for the changed layout.
 
+Release 2.0
+===========
+
+Release 2.0 runs ``clk_core`` at 1.30 GHz (769.23 ps), where release 1.2 runs it at 1.188 GHz
+(841.75 ps).
+``clk_fabric`` stays at 400 MHz and scan shift at 100 MHz on both clocks.
+Eight lanes then give 10.4 Gsamples/s, 16% above the 8.97 Gsamples/s of three passes over 8K60 4:2:0,
+where release 1.2 leaves 6%.
+The RTL, netlist and layout are new, but the function is release 1.2's.
+
+For the chip, the clock, the supply current and the clock insertion delays change (section "Clocks"),
+and nothing at the pins.
+
+* The outline of 211.842 x 106.380 um, the position and layer of every pin, the M9 supply straps and the
+  pin-order file are release 1.2's.
+  ``make same-abstract`` (``scripts/abstract_pins.py``) holds the abstract's size and every pin's
+  direction, use, layer and shapes against ``pins/release_1_2.abstract``, a table that the same script
+  wrote from release 1.2's abstract, and fails on any difference.
+  It is one of the own checks of ``make signoff`` and fails on a pin moved by 0.144 um.
+* The port budgets are release 1.2's in ns: 340 ps on the stream inputs and outputs, 420 ps on the
+  reconstructed template inputs and 1.25 ns each way on AHB, with the same clock uncertainties.
+  They count from the mean clock arrival at the registers, which moves with the new trees.
+* The register map and ``ID`` are release 1.2's (the interface description, section "Registers").
+
+The current of the RAMs and the logic rises with the clock.
+The IR-drop analysis scales the RAM power by 841.75 / 769.23, and the figures below are estimates.
+Release 1.2 is release 1.1's layout with 26 spares taken, and the table gives release 1.1's measured
+figures.
+
+.. list-table:: Power and static IR drop against release 1.1 (estimate)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 07)
+     - release 2.0 (run 09)
+   * - ``clk_core``
+     - 841.75 ps
+     - 769.23 ps
+   * - RAM power for the IR-drop analysis, each 256x128 and 128x64 RAM
+     - 3.5 mW, 1.5 mW
+     - 3.83 mW, 1.65 mW
+   * - workload power at TT
+     - 63.5 mW, of which 43.6 mW in the six RAMs
+     - 70.1 mW, of which 47.6 mW in the six RAMs
+   * - macro drop on VDD, planned at most 1.0%
+     - 0.86% (6.0 mV, at the east template RAM)
+     - 0.945% (6.61 mV, at the east template RAM)
+   * - macro drop on VSS, planned at most 1.0%
+     - 0.76% (5.3 mV, at the east template RAM)
+     - 0.835% (5.84 mV, at the east template RAM)
+
+The chip grid carries the same higher current down to the M9 pins, so its drop rises by the same
+factor as the macro's, and its 1.0% share of the 2% limit has to be checked again at this current.
+For release 2.0, the macro takes 0.945% of the 2%, which leaves 1.055% to the chip grid, so a chip grid that dropped at most 0.96% at the current of release 1.2 stays within it at 1.094 times that current, while one that used its whole 1.0% share then must be checked again (estimate).
+
+``make views`` writes every view of release 2.0 from its own final database and reads each back (section
+"Hand-off views"): the GDS, the LEF, the netlist, the Liberty and SPEF views at SS, TT and FF, the SDC of
+each mode and corner with its port budgets, and the scan and spare listings.
+No view is carried over from release 1.2, whose layout differs, and only the pin-order file is the same
+file.
+
 Release 1.2
------------
+===========
 
 Release 1.2 is a metal-only change on the routed layout of release 1.1, which keeps its cells, its fill,
 its pins and its outline.
@@ -435,25 +478,8 @@ A firmware that writes ``CTRL`` with bit 2 clear sees the behaviour of release 1
 With ``HALT`` set, at most one descriptor is accepted after a malformed one, so the neighbor has to
 expect ``desc_ready`` to stay low until the firmware has cleared ``ERROR.DESC`` or ``CTRL.HALT``.
 
-The change was made by these steps, each a make target on the committed files.
-
-1. ``make views`` builds release 1.1 from ``rtl/`` and the flow, and ``make base-check`` holds its final
-   DEF to the one recorded for release 1.1 (its SHA-256 in ``eco/release_1_1.sha256``).
-2. The RTL and bench patches in ``eco/`` are applied to a copy in ``build/eco/src``, and the changed RTL
-   is synthesized as the reference of the change.
-3. The patch logic ``eco/halt_patch.sv`` states the change as terms in front of five pins of release
-   1.1 (``eco/halt_patch.ports``). Synthesis maps it onto the functions that a spare cluster holds.
-4. ``eco/map_patch.py`` places each patch cell on the nearest free spare of its cell from the spare
-   listing, picks the nearest leaf of the core clock tree and of the core reset tree, and writes the
-   connection edits and the change record ``build/eco/change_record.txt``.
-5. ``eco/metal_eco.tcl`` applies the edits to release 1.1's final database, takes the wiring off the
-   changed nets, holds every other net as special wiring, and routes the changed nets alone on M2 to M4.
-6. ``eco/splice_def.py`` puts the routed nets into release 1.1's final DEF, leaving every other line as
-   it was, and renames the taken flip-flop to the register that synthesis of the changed RTL names.
-7. ``make eco`` writes every view from the changed layout and reads it back, and ``make signoff``
-   signs it off with ``signoff/osmanthus_mhp_eco.toml``.
-
-The change record lists each taken spare with its cluster, its cell and the patch cell that it stands
-for, each rewired pin with its old and new net, the renamed flip-flop and every rerouted net.
+The change flow of release 1.2 (the patches in ``eco/``, its sign-off configuration and its make
+targets) is in the tree at commit ``ce10f4f``, which rebuilds release 1.1 as the base and the change on
+it.
 The spare listing of release 1.2 marks the 26 taken spares as used, the flip-flop under its register
-name, and its read-back fails on a taken spare listed as free.
+name.

@@ -176,6 +176,9 @@ and any transfer presented is ignored.
 Registers
 ---------
 
+The register map and ``ID`` of release 2.0 are those of release 1.2.
+The two releases differ in their clock alone, so software cannot tell them apart by ``ID``.
+
 .. list-table::
    :header-rows: 1
 
@@ -188,7 +191,7 @@ Registers
      - ``ID``
      - RO
      - 0x4D485032
-     - block identifier (release 1.1 and earlier read 0x4D485031)
+     - block identifier of releases 1.2 and 2.0 (release 1.1 and earlier read 0x4D485031)
    * - 0x04
      - ``CTRL``
      - RW
@@ -315,7 +318,7 @@ Scan, test, clocks and resets
    * - ``clk_core``
      - in
      - 1
-     - core clock, 841.75 ps
+     - core clock, 769.23 ps (1.30 GHz, release 2.0), 841.75 ps up to release 1.2
    * - ``rst_core_n``
      - in
      - 1

@@ -8,7 +8,10 @@ templates, applies it to the L0 and L1 prediction samples, forms the weighted bi
 two extra hypotheses over an intermediate buffer, and sends 10-bit prediction samples to the
 reconstruction partition.
 The block is one flat ASAP7 hard macro, top module ``osmanthus_mhp``, clocked by ``clk_core`` at
-1.188 GHz (841.75 ps) and by ``clk_fabric`` at 400 MHz for its AHB-Lite register port.
+1.30 GHz (769.23 ps) and by ``clk_fabric`` at 400 MHz for its AHB-Lite register port.
+This is release 2.0, the faster speed grade, laid out anew with the function of release 1.2 as a drop-in
+for it.
+Releases 1.0 to 1.2 run ``clk_core`` at 1.188 GHz (841.75 ps).
 
 The ports, registers and the outcome of colliding requests are given in the interface description.
 This document gives the function, the arithmetic, the sequencing, the resets and the physical plan.
@@ -17,8 +20,9 @@ Sizes
 =====
 
 ``LANES`` is the number of samples processed per cycle.
-It is 8, which gives 8 x 1.188 = 9.5 Gsamples/s against the 2.99 Gsamples/s of 8K60 4:2:0
+It is 8, which gives 8 x 1.30 = 10.4 Gsamples/s against the 2.99 Gsamples/s of 8K60 4:2:0
 (7680 x 4320 x 1.5 x 60), enough for three passes over every sample.
+Three passes need 8.97 Gsamples/s, which leaves 16% headroom (6% at the 1.188 GHz of release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +317,7 @@ Clocks
      - period
      - drives
    * - ``clk_core``
-     - 841.75 ps
+     - 769.23 ps (841.75 ps up to release 1.2)
      - everything but the AHB slave and the fabric side of the register bridge
    * - ``clk_fabric``
      - 2.5 ns
@@ -353,7 +357,7 @@ No transfer completes on an edge at which the domain is in reset.
      - minimum length
      - clears
    * - ``rst_core_n``
-     - 16 clk_core cycles (13.5 ns)
+     - 16 clk_core cycles (12.3 ns)
      - the whole datapath, every queue, the core registers and the core side of the bridge
    * - ``rst_fabric_n``
      - 4 clk_fabric cycles (10 ns)
@@ -540,8 +544,9 @@ scripted site.
 Spare cells
 ===========
 
-Release 1.1 carries spare cells, so that a later functional change of a few flip-flops and some tens of
-gates can be made in the metal and via layers alone, with every base layer kept.
+The layout carries spare cells (since release 1.1), so that a later functional change of a few
+flip-flops and some tens of gates can be made in the metal and via layers alone, with every base layer
+kept.
 They are grouped in clusters of fourteen spares and one tie cell, abutted in one row.
 
 .. list-table:: One cluster
@@ -593,9 +598,9 @@ Every site where a scan flop fits, and every slice register, then lies within 14
 cluster, so that each register of the design lies within 15 um of one after detailed placement.
 The synchronizer flops (DFFHQNx1, 1.08 um) fit a 1.24 um strip east of the east template RAM that no
 cluster reaches, so they are judged where they are placed.
-On this outline the lattice gives 85 clusters and the RAM edges 4 more, 89 in all, with 1,246 spares
-and 89 tie cells (150.5 um2), 2.25% of the 6,700.6 um2 of logic cells (the netlist after the scan flops
-replace the functional ones, before any buffer is added).
+In release 1.1 the lattice gave 85 clusters on this outline and the RAM edges 4 more, 89 in all, with
+1,246 spares and 89 tie cells (150.5 um2), 2.25% of the 6,700.6 um2 of logic cells (the netlist after the
+scan flops replace the functional ones, before any buffer is added).
 The bounds are 1.5% and 3%.
 Every lane column and the control field hold clusters, and so do the RAM pin channels, where a cluster
 takes 6.3 um of a 9.9 um row piece.
@@ -626,22 +631,31 @@ treats as unknown.
 The change has to count these faults as lost coverage, or make the flip-flop observable through an
 existing scan flop, and the test coverage figure is stated again for the changed layout.
 
-Release 1.2 is the first change made this way.
-Its RTL keeps to what the spares can build: the one new register (``CTRL.HALT``) has a synchronous
-reset and a load enable, which become gates in front of a plain spare flip-flop, since the spare
+Release 1.2 was the first change made this way, on the routed layout of release 1.1.
+Its RTL kept to what the spares can build: the one new register (``CTRL.HALT``) has a synchronous
+reset and a load enable, which became gates in front of a plain spare flip-flop, since the spare
 flip-flops have neither a reset pin nor an enable, and the design's resets are synchronous anyway.
-Every other change of function is written as a term that joins an existing register's next-state logic
+Every other change of function was written as a term that joins an existing register's next-state logic
 at one point: ``CTRL.HALT`` joins the descriptor queue's ready register through its ``CTRL.ENABLE``
 term, and the three new read-data bits join the register bridge's read-data register at its data pins.
-The change takes 26 spares in 8 clusters, rewires five pins of existing cells and adds, removes, moves
-and resizes no cell.
-The taken flip-flop is named ``u_regs.ctrl_halt$_DFF_P_``, as synthesis of the changed RTL names the
-register, so that the equivalence check pairs it with the RTL.
-It is on no scan chain, so scan can neither load nor observe ``CTRL.HALT``.
-The 42 stuck-at faults on the pins of that flip-flop and of the six gates that feed only it are lost,
-and a fault whose test needs a known ``CTRL.HALT`` (on the gates that take its value into the ready
-and read-data terms) is left to ATPG, which sees the flip-flop as unknown.
-Every other register of the design stays on its chain.
+The change took 26 spares in 8 clusters, rewired five pins of existing cells and added, removed, moved
+and resized no cell.
+The taken flip-flop was named ``u_regs.ctrl_halt$_DFF_P_``, as synthesis of the changed RTL names the
+register, so that the equivalence check paired it with the RTL.
+It was on no scan chain, so scan could neither load nor observe ``CTRL.HALT``.
+The 42 stuck-at faults on the pins of that flip-flop and of the six gates that fed only it were lost,
+and a fault whose test needed a known ``CTRL.HALT`` (on the gates that took its value into the ready
+and read-data terms) was left to ATPG, which saw the flip-flop as unknown.
+Release 1.2 is rebuilt at commit ``ce10f4f``, which holds its change flow.
+
+In release 2.0 the halt is ordinary RTL in ``mhp_regs.sv`` and ``mhp_desc_fifo.sv``, synthesized with
+the rest of the design, and ``CTRL.HALT`` is a scan flop on a chain like the other registers.
+The spares are placed again for the new netlist by the rules above, so that every register lies within
+15 um of a cluster, with 1.5% to 3% of the logic cell area in spares.
+Release 2.0 has 89 clusters with 1,246 spares and 89 tie cells (150.5 um2), which is
+2.2% of its 6,766.8 um2 of logic cells, and its farthest register lies 13.85 um from a
+cluster.
+Every spare is free.
 
 Power grid
 ==========
@@ -673,10 +687,24 @@ and leaves the other 1.0% to the chip grid between the supply and those pins.
 The split is even because the chip grid's path down to the macro pins crosses top-metal straps and via
 stacks of the same kind as the macro's own path from its pins to the rails.
 
+Release 2.0 keeps the grid and its M9 pins, but its clock is 841.75 / 769.23 = 1.094 times that of
+release 1.2, and the dynamic current of the RAMs and the logic rises with it.
+The RAM power of the analysis is scaled by the same factor, to 3.83 mW on each 256x128 RAM and 1.65 mW
+on each 128x64 RAM.
+Scaled alike, the drop of release 1.1 (0.86% on VDD, 0.76% on VSS) becomes about 0.94% and 0.83%, before
+any cells that the faster grade adds, which leaves little of the macro's 1.0% share.
+The share stays a goal of the grade's sign-off, and release 2.0 measures 0.945% (6.61 mV, at the east template RAM) on VDD and
+0.835% (5.84 mV, at the east template RAM) on VSS.
+
 Clock trees
 ===========
 
-Both clocks are built as trees of LVT buffers after placement, with clock wires estimated on M5.
+Both clocks are built as trees of SLVT buffers (``BUFx12f``) after placement, with clock wires
+estimated on M5.
+Up to release 1.2 the tree buffers were LVT.
+The SLVT buffers shorten the insertion delay, and with it the loss that the derates of a late launch and
+an early capture clock take from every path.
+They count toward the limit of 32% SLVT cells, and release 2.0 has 18.9% SLVT cells.
 The RAM clock pins are taken off the tree builder, which would give the RAMs a macro tree of their own,
 and each RAM gets a buffer beside its clock pins afterwards.
 A RAM input needs about 50 ps of hold at every corner, while the RAM's input and read paths both have
@@ -684,6 +712,10 @@ several hundred picoseconds of setup to spare, so each RAM is clocked about 40 p
 registers' mean arrival at FF.
 Its buffer is fed from a net higher up the tree through a tap buffer beside that net's driver, so that
 the trunk carries one more pin and not the wire down to the RAM.
+Both stages of each reset synchronizer are taken off the tree builder in the same way and tapped at the
+registers' mean arrival, with no lead.
+The reset pin's input delay counts from that mean, so a synchronizer on a late leaf would need hold
+cells in shift mode, and these would lengthen its functional bound from the reset pin.
 Every port gets a buffer at the clock-tree stage.
 ``test_mode`` reaches the test enable of every clock gate; it is a constant in the functional view,
 which repair leaves alone, so its buffer tree is built at the clock-tree stage with a 20% slew margin
@@ -739,10 +771,24 @@ The pin-order file is final at the freeze.
      - equivalence with the RTL was inconclusive: the rounding bit's index could pass the end of the
        product in the reference (synthesis warning SV-276), and the offset sum's low bits, which the
        shift always discards, had no partner in the netlist
-   * - release 1.2, patch of the RTL in ``eco/``
+   * - release 1.2, patch of the RTL in ``eco/`` at ``ce10f4f``
      - ``CTRL.HALT``, ``STATUS.HALTED`` and ``ID`` 0x4D485032, made in metal on the routed layout of
-       release 1.1; ``rtl/`` keeps the RTL of release 1.1, so that the layout of release 1.1 is rebuilt
-       as the base of the change
+       release 1.1, with ``rtl/`` kept at the RTL of release 1.1 as the base of the change
      - a malformed descriptor set ``ERROR.DESC`` once and the block went on accepting and processing
        every later descriptor, so a stream that had fallen out of step could not be stopped at its first
        error, and software could not tell the revisions apart
+   * - ``30c2b64`` (release 2.0)
+     - the halt, ``STATUS.HALTED`` and ``ID`` 0x4D485032 of release 1.2 as ordinary RTL in
+       ``mhp_regs.sv`` and ``mhp_desc_fifo.sv``, with the testbench of release 1.2
+     - release 2.0 is laid out anew with the function of release 1.2, so the head builds that function
+       directly
+   * - ``1853f62``, ``57e6975`` (release 2.0)
+     - Blend slice: the read term (8 - c) * v is formed in the read stage, where the beat's mode is
+       known, and registered as ``read_term`` in place of ``read_sample``. Every valid beat loads it, a
+       pass beat with zero, and the sum stage adds ``read_term``, the lane term, 4 and a carry, which
+       is two operands where there were three. No stage is added. Statistics unit, reconstructed-template
+       side: the four cross products of each list are added over two register stages
+       (``cross_pair_sum``, then ``cross_product_sum``), so the template latency is 17 cycles (16
+       before) of the 24 allowed. The lanes keep their stages and contents, and no function changes.
+     - timing at 769.23 ps: the worst blend paths (to ``blend_sum``) lose an adder level, and the path
+       from the cross products to ``cross_product_sum`` loses a full adder tree

@@ -167,21 +167,29 @@ Own checks
    * - spare-cell clusters, their tie nets and their reach to the registers
      - ``ci-floorplan``, ``final-floorplan``
      - a routed DEF without cluster c000, and one with a spare input taken off its tie net
-   * - the base of a metal-only change is the final DEF of release 1.1
-     - ``base-check``
-     - a final DEF with one line added
-   * - release 1.2: the taken spares and rewired pins of the change record, on the routed layout
-     - ``final-floorplan`` with ``ECO_RECORD``
-     - a record without one taken gate (the gate's inputs are then off its tie net)
-   * - release 1.2: a taken flip-flop is off the chains only where the change record lists it
-     - ``scan-sim`` with ``ECO_RECORD``
-     - a record without the taken flip-flop
-   * - release 1.2: the spare listing marks the taken spares as used
+   * - the spare listing against the final netlist and DEF
      - ``make views`` (read-back)
-     - a listing with the taken spares as free
-   * - release 1.2: the GDS against release 1.1's, layer by layer
-     - ``eco-gds-compare``
-     - a copy of release 1.1's GDS with one M3 shape moved by 0.2 um (reports M3 alone)
+     - a listing without one spare of the netlist
+   * - the testbench's twelve runs on the RTL, in the simulator's own build
+     - ``bench``
+     - the faults of the testbench above
+   * - ``test=malformed`` on the synthesized and the final netlist, from a zero and a random start, in
+       the simulator's own build
+     - ``gate-bench``
+     - a final netlist whose input buffer of ``desc_data[0]`` reads ``desc_data[1]``
+   * - the abstract of release 2.0 against release 1.2's: macro size, and every pin's direction, use,
+       layer and shapes
+     - ``same-abstract``
+     - a LEF with ``desc_ready`` moved 0.144 um along the north edge (fault ``moved_pin``)
+
+Release 1.2's metal-only change had checks of its own, which are in the tree at commit ``ce10f4f``
+and run there when release 1.2 is rebuilt: the base of the change held to the final DEF of release 1.1
+(``base-check``), the GDS compared with release 1.1's layer by layer (``eco-gds-compare``), and the
+spare listing with the taken spares marked as used.
+The floorplan check and the scan shift check still take a change record (``ECO_RECORD``) for a
+metal-only change on the current layout.
+The floorplan check then accepts the spares and rewired pins that the record lists as taken, and the
+scan shift check accepts a taken flip-flop off the chains only where the record lists it.
 
 The spare-cell item of the floorplan check runs on the placed layout in CI and on the routed layout at
 sign-off.
@@ -213,8 +221,13 @@ Mutants
 
 The sign-off command's mutant check, run on commit ``e2ddb8c``, catches 29 of the 30 drawn mutants and
 16 of the 20 drawn in control logic, against bars of 26 and 14.
-On the RTL and bench of release 1.2 (run 08) it gives the same figures; the four mutants drawn in the
+On the RTL and bench of release 1.2 (run 08) it gives the same figures, the four mutants drawn in the
 changed registers and descriptor queue are caught, and the survivors are the five below.
+On the RTL of release 2.0 (run 09) the check cannot run in full, because ``test=malformed`` fails in
+the sign-off simulator without any mutant (section "Sign-off simulator and the write sweep").
+Run on the other eleven runs, with a design description that leaves ``test=malformed`` out, it catches
+29 of the 30 drawn mutants and 17 of the 20 drawn in control logic, and coverage is 100% of lines and
+99.4% of branches; the four survivors are of the kinds below.
 The check judges a mutant by the runs of the testbench, which sees only the ports.
 The bridge's read data register, which loaded in every cycle of a handshake, is now caught in every run
 by the check on ``ahb_hrdata``.
@@ -244,4 +257,24 @@ by the four-state reset simulation and planted there as a fault, but no port sho
      - the capture registers have no reset and are read only in their read slot
    * - ``mhp_blend``, read load
      - one slice's read capture loads in every cycle
-     - the capture is used only in its read slot
+     - the capture is used only in its read slot (from release 2.0 the read term ``read_term``, which
+       every valid beat loads, and which the sum stage takes only with a valid beat)
+
+Sign-off simulator and the write sweep
+======================================
+
+``test=malformed`` sweeps a register write against ``clk_core``: every trial starts the write at the
+phase of ``clk_fabric`` at which the first one started, so that the write reaches the core at the same
+core edge, and the testbench requires the same edge in every trial.
+The phase is taken from ``$realtime``.
+The sign-off command's simulator (Verilator 5.046) returns ``$realtime`` rounded down to whole
+nanoseconds (2777.87 ns reads 2777.00), so at 769.23 ps the trials after the first start 20 ps before
+the falling core edge at which the testbench counts cycles, and the first 290 ps before one, so the
+testbench counts the write's data a cycle late.
+At 841.75 ps the rounded phases happened to fall on the same edge.
+The same testbench passes in the simulator's own build, which returns the time exactly, on the RTL
+(``make bench``, all twelve runs) and on the synthesized and final netlists (``make gate-bench``, from a
+zero and a random start); it fails in the sign-off simulator in the same way on release 1.2's RTL at
+769.23 ps.
+The bench, netlist, coverage and mutant items of that run stand open in the pending list of the grade
+with this reason, and ``make bench`` and ``make gate-bench`` are own checks of ``make signoff``.
