@@ -5,7 +5,7 @@ Run 09: release 2.0, clk_core at 1.30 GHz
 Commit: ``5b0831e``, recorded by ``make signoff`` with ``--record`` and run again with the release bars.
 Stage reached: synthesis to GDS, the hand-off views with their read-back, and the whole sign-off run of
 ``signoff/osmanthus_mhp_1300.toml`` with the project's own checks, verdict SIGNOFF OPEN (25 passed; open: bench, coverage, mutants, gatesim, each on a pending row that starts with 'tool:'), and SIGNOFF FAIL with the release bars, which allow nothing open (26 passed, the same four failed, record 18 of 18).
-@CLEANLINE@
+A ``make signoff`` from a clean clone of ``dc4a35a``, with an empty HOME, rebuilt every stage from synthesis, gave a final DEF identical to this run's and the same figures (record 18 of 18), SIGNOFF OPEN on the same four rows, and every own check passing.
 
 Release 2.0 is the faster speed grade: ``clk_core`` at 769.23 ps, laid out anew with the function of
 release 1.2 (``CTRL.HALT``, ``STATUS.HALTED``, ``ID`` 0x4D485032), now ordinary RTL, and with release

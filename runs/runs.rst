@@ -89,6 +89,51 @@ Slack is at the slow corner in ps; hold is at the fast corner once a clock tree 
      - 0
      - 0
      - 13,589
+   * - 09a
+     - 6c97ea9
+     - 1.30 GHz, release 1.2's RTL and flow; GDS, slack group
+     - +5.0
+     - 0
+     - +8.3
+     - 0
+     - not judged
+     - not measured
+   * - 09b
+     - 1853f62 and the clock-tree change of 0900ae1
+     - 1.30 GHz; GDS, slack group
+     - +28.0
+     - 0
+     - +8.4
+     - 0
+     - not judged
+     - not measured
+   * - 09c
+     - 0900ae1
+     - 1.30 GHz; GDS, sign-off FAIL (test=malformed in the sign-off simulator, record), utilization target missed
+     - +33.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 13,680
+   * - 09d
+     - 33d6ecd
+     - 1.30 GHz; GDS, slack group; scan chains broken by the reorder after the tree
+     - +19.0
+     - 0
+     - +8.3
+     - 0
+     - not judged
+     - not measured
+   * - 09
+     - 5b0831e
+     - 1.30 GHz, GDS, sign-off OPEN on four simulator rows, release bars FAIL on the same
+     - +21.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 13,596
 
 Releases
 ========
@@ -120,3 +165,8 @@ To build a release again, check out the second commit and run ``make signoff``.
      - ``ce10f4f`` (change on the layout of release 1.1)
      - ``ce10f4f``
      - SIGNOFF PASS, with the release bars
+   * - 2.0
+     - 09 (`record <09_release_2_0.rst>`__)
+     - ``5b0831e``
+     - ``dc4a35a``
+     - SIGNOFF OPEN (four simulator rows), release bars FAIL on the same rows
