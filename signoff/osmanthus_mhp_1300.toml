@@ -40,6 +40,12 @@ fails = "bench"
 patch = "tests/faults/bridge_rdata_load.patch"
 fails = "bench"
 
+# the write sweep's phase taken from a product with $realtime, which the sign-off simulator evaluates
+# on whole nanoseconds: the sweep counts the write's data a core cycle late
+[[fault]]
+patch = "tests/faults/phase_from_time_product.patch"
+fails = "bench:run/test=malformed"
+
 [[fault]]
 patch = "tests/faults/lane_product_valid_set.patch"
 command = "make reset-sim"

@@ -1138,7 +1138,8 @@ module osmanthus_mhp_tb;
     int waited = 0;
     fabric_cycles(20);
     forever begin
-      int phase = $rtoi($realtime * 1000.0 + 0.5) % period_ps;
+      real now_ns = $realtime;
+      int phase = $rtoi(now_ns * 1000.0 + 0.5) % period_ps;
       if (sweep_phase < 0 && phase > period_ps / 4 && phase < 3 * period_ps / 4) begin
         sweep_phase = phase;
       end
