@@ -233,41 +233,33 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
 
-# test=malformed on the synthesized and the final netlist, from a zero and a random start. It stands
-# in for sign-off's netlist runs of that test, whose simulator truncates $$realtime to whole time
-# units and so aligns the test's register-write sweep at the wrong clock phase.
-GATE_BENCH_RUNS := "+test=malformed" "+test=malformed +verilator+rand+reset+2 +verilator+seed+1"
-CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+# The register file alone against the interface description's edge of a register write: every field
+# of the write takes effect at the edge at which the core receives it, against completions, latency
+# reports and malformed descriptors one cycle before, in and one cycle after the write's cycle.
+REGS_EDGE_DIR = $(BUILD_DIR)/regs_edge
 
-gate-bench: $(NETLIST) $(BUILD_DIR)/$(DESIGN).v $(BENCH_FILES)
-	@failed=0; \
-	for netlist in $(NETLIST) $(BUILD_DIR)/$(DESIGN).v; do \
-	    dir=$(BUILD_DIR)/gate_bench/$$(basename $$netlist .v); rm -rf $$dir && mkdir -p $$dir; \
-	    sed -E 's/_ASAP7_75t_(L|SL|SRAM)\b/_ASAP7_75t_R/g' $$netlist > $$dir/netlist.v; \
-	    $(GATE_BENCH_BUILD) -Mdir $$dir/obj -o $(BENCH_TOP) $(CELL_MODELS) sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv \
-	        $$dir/netlist.v $(BENCH_FILES) > $$dir/build.log 2>&1 || { tail -n 20 $$dir/build.log; exit 1; }; \
-	    for words in $(GATE_BENCH_RUNS); do \
-	        log=$$dir/$$(echo "$$words" | sed -e 's/^+//' -e 's/[^A-Za-z0-9=]\{1,\}/_/g').log; \
-	        $$dir/obj/$(BENCH_TOP) $$words +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	        if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	            echo "PASS $$(basename $$netlist) $$words"; else echo "FAIL $$(basename $$netlist) $$words ($$log)"; failed=1; fi; \
-	    done; \
-	done; \
-	exit $$failed
+regs-edge: rtl/mhp_regs.sv tb/regs_edge_tb.sv
+	@rm -rf $(REGS_EDGE_DIR) && mkdir -p $(REGS_EDGE_DIR)
+	@printf '%s\n' rtl/mhp_regs.sv tb/regs_edge_tb.sv > $(REGS_EDGE_DIR)/files.f
+	@$(SIM_REGS) -f $(REGS_EDGE_DIR)/files.f > $(REGS_EDGE_DIR)/regs_edge.log 2>&1; status=$$?; \
+	grep -E '^REGS |^regs edge' $(REGS_EDGE_DIR)/regs_edge.log; \
+	[ $$status = 0 ] && grep -qx 'REGS PASS' $(REGS_EDGE_DIR)/regs_edge.log && ! grep -q 'REGS FAIL' $(REGS_EDGE_DIR)/regs_edge.log \
+	    || { echo "REGS FAIL (simulator status $$status, $(REGS_EDGE_DIR)/regs_edge.log)"; exit 1; }
 
-# Sign-off's coverage and mutant checks on the other eleven runs, which stand in while test=malformed
-# fails in sign-off's simulator; the design description differs from design.json in that run alone.
-STANDIN_DESIGN := $(BUILD_DIR)/design_standin.json
+# The small module of the verification plan's section on the sign-off simulator, in that simulator
+# and in the project's simulator build: each line gives an expression with $$realtime at 2777.87 ns.
+PROBE_DIR = $(BUILD_DIR)/realtime_probe
 
-coverage-standin:
-	@mkdir -p $(BUILD_DIR)
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	    d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if p != "+test=malformed"]; \
-	    print(json.dumps(d, indent=2))' > $(STANDIN_DESIGN)
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) -D description=$(STANDIN_DESIGN) \
-	    --only coverage,mutants --out build/signoff/standin
+realtime-probe: tests/probes/realtime_probe.sv
+	@rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)
+	@$(PROBE_SIGNOFF_SIM) -Mdir $(PROBE_DIR)/signoff tests/probes/realtime_probe.sv > $(PROBE_DIR)/signoff_build.log 2>&1 \
+	    || { tail -n 20 $(PROBE_DIR)/signoff_build.log; exit 1; }
+	@$(PROBE_OWN_SIM) -Mdir $(PROBE_DIR)/own tests/probes/realtime_probe.sv > $(PROBE_DIR)/own_build.log 2>&1 \
+	    || { tail -n 20 $(PROBE_DIR)/own_build.log; exit 1; }
+	@echo "sign-off simulator ($$($(PROBE_SIGNOFF_VERSION)))"; $(PROBE_DIR)/signoff/Vrealtime_probe | grep -v '^- '
+	@echo "project's simulator build ($$($(SIM_VERSION)))"; $(PROBE_DIR)/own/Vrealtime_probe | grep -v '^- '
 
-.PHONY: gate-bench coverage-standin
+.PHONY: regs-edge realtime-probe
 
 # equivalence with the RTL, scan held in functional mode: the placed netlist, and the synthesized one
 define equivalence
@@ -293,7 +285,7 @@ early: $(PLACED).def
 
 # the sign-off command, then the project's own checks on the final layout, each run whatever the others gave
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-sim reset-sim targets final-floorplan views-budgets same-abstract bench gate-bench coverage-standin
+OWN_CHECKS := scan-sim reset-sim targets final-floorplan views-budgets same-abstract regs-edge
 
 final-floorplan:
 	IN_DB=$(FINAL).odb IN_DEF=$(FINAL_DEF) ECO_RECORD=$(ECO_RECORD) python3 scripts/check_floorplan.py \
@@ -353,7 +345,7 @@ same-abstract: $(BUILD_DIR)/$(DESIGN).lef
 .PHONY: final-floorplan picture hold-breakdown path-trace census same-abstract
 
 # continuous integration
-CI_STEPS := signoff-function pytest flow equivalence early floorplan scan-sim reset-sim targets
+CI_STEPS := signoff-function pytest regs-edge flow equivalence early floorplan scan-sim reset-sim targets
 CI_AFTER_FLOW := equivalence early floorplan scan-sim targets
 
 ci-signoff-function:
@@ -372,6 +364,8 @@ ci-scan-sim: $(PLACED).v
 	$(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(PLACED).v
 
 ci-reset-sim: reset-sim
+
+ci-regs-edge: regs-edge
 
 ci-targets: $(PLACED).v
 	$(MAKE) --no-print-directory targets CHECK_NETLIST=$(PLACED).v

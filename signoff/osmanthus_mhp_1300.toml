@@ -149,10 +149,8 @@ command = "python3 scripts/abstract_pins.py --lef build/osmanthus_mhp/osmanthus_
 says = "ABSTRACT FAIL pin desc_ready"
 needs = ["build/osmanthus_mhp/osmanthus_mhp.lef"]
 
-# a netlist that reads the wrong descriptor bit fails the testbench on the netlists
+# CTRL.CLEAR a core cycle after the edge of its write fails the register file's own bench
 [[fault]]
-name = "gate_desc_bit_swapped"
-build = "sed -i -e '0,/(desc_data\\[0\\])/s//(desc_data[1])/' build/osmanthus_mhp/osmanthus_mhp.v"
-command = "make gate-bench -o build/osmanthus_mhp/1_synth.v -o build/osmanthus_mhp/osmanthus_mhp.v"
-says = "FAIL osmanthus_mhp.v +test=malformed"
-needs = ["build/osmanthus_mhp/1_synth.v", "build/osmanthus_mhp/osmanthus_mhp.v"]
+patch = "tests/faults/ctrl_clear_late.patch"
+command = "make regs-edge"
+says = "REGS FAIL BLOCKS at the edge of a clear, completion at 0"
