@@ -142,8 +142,10 @@ Bench runs are named by their plusargs.
        by the new testbench, or any miss of the grade, would read SIGNOFF OPEN with no figure.
      - serious
      - The only allowed pending row is ``osmanthus_mhp_1300:*``. The 1.188 GHz configurations leave the
-       tree, and releases 1.0 to 1.2 are rebuilt from their commits.
-     - ``signoff lock``, which fails on a pending row outside the grade (run 09)
+       tree, and releases 1.0 to 1.2 are rebuilt from their commits. From the testbench's phase read
+       (commit ``a7f13d7``) the pending list is empty.
+     - ``signoff lock``, which fails on a pending row outside the grade (run 09); the release run of
+       run 09, which allows nothing open
    * - G2
      - The testbench takes the lane-to-output depth (9) and the shadow-to-active depth (2) off the port
        measurement and only holds ``LATENCY`` equal to the result, so a deeper lane with a ``LATENCY``

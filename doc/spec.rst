@@ -792,3 +792,9 @@ The pin-order file is final at the freeze.
        before) of the 24 allowed. The lanes keep their stages and contents, and no function changes.
      - timing at 769.23 ps: the worst blend paths (to ``blend_sum``) lose an adder level, and the path
        from the cross products to ``cross_product_sum`` loses a full adder tree
+   * - ``a7f13d7`` (release 2.0)
+     - no change of the RTL: the testbench's register-write sweep reads the time into a real before it
+       scales it to picoseconds, its only change from release 1.2's testbench
+     - the sign-off simulator forms a product with ``$realtime`` on whole nanoseconds, so the sweep
+       started its trials at the wrong phase of ``clk_core`` at 769.23 ps (verification plan, section
+       "Sign-off simulator and the write sweep")

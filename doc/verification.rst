@@ -170,13 +170,11 @@ Own checks
    * - the spare listing against the final netlist and DEF
      - ``make views`` (read-back)
      - a listing without one spare of the netlist
-   * - the testbench's twelve runs on the RTL, in the simulator's own build
-     - ``bench``
-     - the faults of the testbench above
-   * - ``test=malformed`` on the synthesized and the final netlist, from a zero and a random start, in
-       the simulator's own build
-     - ``gate-bench``
-     - a final netlist whose input buffer of ``desc_data[0]`` reads ``desc_data[1]``
+   * - every field of a register write (``CTRL.ENABLE``, ``CTRL.HALT``, ``CTRL.CLEAR``, the clear of
+       ``ERROR``) taking effect at the edge at which the register file receives it, against completions,
+       latency reports and malformed descriptors one cycle before, in and one cycle after that cycle
+     - ``regs-edge``
+     - ``CTRL.CLEAR`` taking effect a cycle after the write (fault ``ctrl_clear_late``)
    * - the abstract of release 2.0 against release 1.2's: macro size, and every pin's direction, use,
        layer and shapes
      - ``same-abstract``
@@ -223,11 +221,11 @@ The sign-off command's mutant check, run on commit ``e2ddb8c``, catches 29 of th
 16 of the 20 drawn in control logic, against bars of 26 and 14.
 On the RTL and bench of release 1.2 (run 08) it gives the same figures, the four mutants drawn in the
 changed registers and descriptor queue are caught, and the survivors are the five below.
-On the RTL of release 2.0 (run 09) the check cannot run in full, because ``test=malformed`` fails in
-the sign-off simulator without any mutant (section "Sign-off simulator and the write sweep").
-Run on the other eleven runs, with a design description that leaves ``test=malformed`` out, it catches
-29 of the 30 drawn mutants and 17 of the 20 drawn in control logic, and coverage is 100% of lines and
-99.4% of branches; the four survivors are of the kinds below.
+On the RTL and testbench of release 2.0 (run 09, sign-off run at commit ``a7f13d7``) it runs on all
+twelve runs and catches 29 of the 30 drawn mutants and 17 of the 20 drawn in control logic, and coverage
+is 100% of lines (1,034) and 99.4% of branches (330 of 332; not the AHB slave waiting in ``WAIT_BRIDGE``
+with the bridge's acknowledge still high at ``rtl/mhp_ahb_slave.sv`` line 92, nor the latency clear with a report in its cycle at
+``rtl/mhp_regs.sv`` line 119, which ``make regs-edge`` runs); the four survivors are of the kinds below.
 The check judges a mutant by the runs of the testbench, which sees only the ports.
 The bridge's read data register, which loaded in every cycle of a handshake, is now caught in every run
 by the check on ``ahb_hrdata``.
@@ -267,14 +265,79 @@ Sign-off simulator and the write sweep
 phase of ``clk_fabric`` at which the first one started, so that the write reaches the core at the same
 core edge, and the testbench requires the same edge in every trial.
 The phase is taken from ``$realtime``.
-The sign-off command's simulator (Verilator 5.046) returns ``$realtime`` rounded down to whole
-nanoseconds (2777.87 ns reads 2777.00), so at 769.23 ps the trials after the first start 20 ps before
-the falling core edge at which the testbench counts cycles, and the first 290 ps before one, so the
-testbench counts the write's data a cycle late.
-At 841.75 ps the rounded phases happened to fall on the same edge.
-The same testbench passes in the simulator's own build, which returns the time exactly, on the RTL
-(``make bench``, all twelve runs) and on the synthesized and final netlists (``make gate-bench``, from a
-zero and a random start); it fails in the sign-off simulator in the same way on release 1.2's RTL at
-769.23 ps.
-The bench, netlist, coverage and mutant items of that run stand open in the pending list of the grade
-with this reason, and ``make bench`` and ``make gate-bench`` are own checks of ``make signoff``.
+
+The sign-off command's simulator (Verilator 5.046) keeps the fraction of ``$realtime`` where the time
+is printed, assigned to a real variable, or added to, subtracted from or divided by a real, but a
+product with ``$realtime`` as an operand is formed on the whole time units.
+The module ``tests/probes/realtime_probe.sv`` waits 2777.87 ns under a time unit of 1 ns and prints
+each expression; ``make realtime-probe`` builds it in both simulators, with and without optimisation
+alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - expression
+     - sign-off simulator
+     - project's simulator build
+   * - ``$realtime``, ``r = $realtime``, ``$realtime + 0.0``, ``$realtime / 1.0``
+     - 2777.870
+     - 2777.870
+   * - ``$realtime - 0.5``
+     - 2777.370
+     - 2777.370
+   * - ``$realtime * 1000.0``, ``1000.0 * $realtime``, ``$realtime * k`` with ``k`` a real variable
+     - 2777000.000
+     - 2777870.000
+   * - ``r * 1000.0`` with ``r = $realtime`` before
+     - 2777870.000
+     - 2777870.000
+
+Release 1.2's testbench took the phase as ``$rtoi($realtime * 1000.0 + 0.5)``, so in the sign-off
+simulator at 769.23 ps the trials after the first started 20 ps before the falling core edge at which
+the testbench counts cycles, and the first 290 ps before one, and it counted the write's data a core
+cycle late (4 against 3); at 841.75 ps the phases of whole nanoseconds happened to fall on the same
+edge.
+From release 2.0 the testbench reads the time into a real variable before it scales it, which both
+simulators compute alike.
+This is the only change to release 1.2's testbench:
+
+.. code-block:: diff
+
+   @@ -1138,7 +1138,8 @@ module osmanthus_mhp_tb;
+        int waited = 0;
+        fabric_cycles(20);
+        forever begin
+   -      int phase = $rtoi($realtime * 1000.0 + 0.5) % period_ps;
+   +      real now_ns = $realtime;
+   +      int phase = $rtoi(now_ns * 1000.0 + 0.5) % period_ps;
+          if (sweep_phase < 0 && phase > period_ps / 4 && phase < 3 * period_ps / 4) begin
+            sweep_phase = phase;
+          end
+
+The other files of ``tb/`` were searched for ``$realtime``: ``tb/reset_rules.sv`` and
+``tb/reset_x_tb.sv`` only print it, and ``tb/scan_shift_tb.sv`` and ``tb/regs_edge_tb.sv`` do not use
+it, so none needed the change; outside the probe, no file of ``sim/`` or ``tests/`` uses it.
+The fault ``phase_from_time_product`` puts the old product back, and the sign-off command's bench then
+fails ``test=malformed`` in the sign-off simulator with the write's data counted a core cycle late
+("a write at clock phase 380 ps has its data at core cycle 4 and response at 23, first 3 and 23").
+With the change, all twelve runs pass in the sign-off command's bench, its netlist runs pass from every
+start, and its coverage and mutant checks run on all twelve runs.
+
+Two probes of the sweep by faults that delay a register write by a core cycle were run in the sign-off
+command's bench, and the testbench passes both:
+
+- a bridge that starts a register access only at every other core edge (a write reaches the core a
+  cycle late in some trials).
+  The interface description gives no fixed number of core cycles for the crossing, whose latency
+  varies with the clock phase anyway, so this is not a fault of the specification; it is listed here
+  because the sweep does not see it.
+- ``CTRL.CLEAR`` taking effect a core cycle after the edge at which the core receives the write, while
+  ``ENABLE`` and ``HALT`` take effect at that edge (fault ``ctrl_clear_late``).
+  This breaks the interface description, section "Register accesses against core activity", under
+  which every field of a write takes effect at one edge; the testbench takes the ``CLEAR`` threshold
+  as the edge of the write (section "Testbench runs"), so the threshold moves with the fault.
+  The own check ``regs-edge`` runs the register file alone, where the edge of the write is known, and
+  holds ``CLEAR``, ``ENABLE``, ``HALT`` and the clear of ``ERROR`` to that edge against completions,
+  latency reports and malformed descriptors one cycle before, in and one cycle after the write's cycle;
+  it fails on ``ctrl_clear_late``, which the sign-off configuration plants as a fault.
+

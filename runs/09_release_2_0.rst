@@ -2,10 +2,19 @@
 Run 09: release 2.0, clk_core at 1.30 GHz
 =========================================
 
-Commit: ``5b0831e``, recorded by ``make signoff`` with ``--record`` and run again with the release bars.
+Commit: ``5b0831e`` (layout), recorded by ``make signoff`` with ``--record`` and run again with the release bars;
+the testbench's phase read at ``a7f13d7``; rebuilt from a clean clone of ``63e52b8`` with the release bars.
 Stage reached: synthesis to GDS, the hand-off views with their read-back, and the whole sign-off run of
-``signoff/osmanthus_mhp_1300.toml`` with the project's own checks, verdict SIGNOFF OPEN (25 passed; open: bench, coverage, mutants, gatesim, each on a pending row that starts with 'tool:'), and SIGNOFF FAIL with the release bars, which allow nothing open (26 passed, the same four failed, record 18 of 18).
-A ``make signoff`` from a clean clone of ``dc4a35a``, with an empty HOME, rebuilt every stage from synthesis, gave a final DEF identical to this run's and the same figures (record 18 of 18), SIGNOFF OPEN on the same four rows, and every own check passing.
+``signoff/osmanthus_mhp_1300.toml`` with the project's own checks.
+On the layout's commit the verdict was SIGNOFF OPEN (25 passed; open: bench, coverage, mutants, gatesim,
+each on a pending row that starts with 'tool:'), and SIGNOFF FAIL with the release bars, which allow
+nothing open (26 passed, the same four failed, record 18 of 18).
+A ``make signoff`` from a clean clone of ``dc4a35a``, with an empty HOME, rebuilt every stage from
+synthesis, gave a final DEF identical to this run's and the same figures (record 18 of 18), SIGNOFF OPEN
+on the same four rows, and every own check passing.
+With the testbench's phase read (section "Sign-off with the testbench's phase read" below) the layout
+is unchanged and release 2.0 is signed off: SIGNOFF PASS (30 passed) at ``a7f13d7``, and SIGNOFF PASS
+with the release bars (30 passed) from a clean clone of ``63e52b8``.
 
 Release 2.0 is the faster speed grade: ``clk_core`` at 769.23 ps, laid out anew with the function of
 release 1.2 (``CTRL.HALT``, ``STATUS.HALTED``, ``ID`` 0x4D485032), now ordinary RTL, and with release
@@ -340,14 +349,85 @@ Both are register-to-register ends whose capture register is clocked 21 to 23 ps
 The static drop is 0.945% on VDD (6.61 mV) and 0.835% on VSS (5.84 mV), both at the east template
 RAM, within the macro's 1.0% share and the 2% limit.
 Port skew is 10.4 ps at SS (limit 38.5 ps), and the clock slew 23.3 ps at TT.
-The 20 faults of the configuration all fail as they should, the new one being a netlist whose input
-buffer of ``desc_data[0]`` reads ``desc_data[1]`` (``make gate-bench``), and every own check passes:
-scan shift (16 chains of 609 to 610 flops and one of 120), four-state reset and the reset rules in
-traffic, targets (SLVT 18.9%, starting utilization 54.48%, template latency 17), the floorplan, slice
-(5,616 registers at 0.00 um) and spare check (89 clusters, farthest register 13.85 um), the port budgets
-of the hand-off SDC, the abstract against release 1.2's, the testbench and ``test=malformed`` on both
-netlists in the simulator's own build, and coverage and mutants on the other eleven runs (100% lines,
-99.4% branches; 29 of 30 mutants, 17 of 20 in control).
+On the layout's commit the 20 faults of the configuration all failed as they should, and every own
+check passed: scan shift (16 chains of 609 to 610 flops and one of 120), four-state reset and the reset
+rules in traffic, targets (SLVT 18.9%, starting utilization 54.48%, template latency 17), the floorplan,
+slice (5,616 registers at 0.00 um) and spare check (89 clusters, farthest register 13.85 um), the port
+budgets of the hand-off SDC, the abstract against release 1.2's, and the stand-ins of the four tool rows
+of that time (the testbench in the project's simulator build, ``test=malformed`` on both netlists, and
+coverage and mutants on the other eleven runs: 100% lines, 99.4% branches; 29 of 30 mutants, 17 of 20 in
+control).
+The stand-ins and their fault left with the tool rows; the faults and own checks of the signed-off
+runs are in the next section.
+
+
+Sign-off with the testbench's phase read
+========================================
+
+The sign-off command's simulator forms a product with ``$realtime`` on the whole nanoseconds, while it
+keeps the fraction where the time is assigned to a real (the probe and its results are in the
+verification plan, section "Sign-off simulator and the write sweep").
+Release 1.2's testbench took the phase of its register-write sweep from such a product, so the four
+items of ``test=malformed`` failed there.
+Commit ``a7f13d7`` reads the time into a real before it scales it, removes the four pending rows (the
+list is empty), and adds the fault ``phase_from_time_product``, which puts the old product back and
+fails sign-off's bench on ``test=malformed`` (the write's data counted at core cycle 4 against 3).
+Nothing else changed in the testbench, the RTL, the constraints or the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - what changed since the run before
+   * - whole run at ``5b0831e`` (``--record``)
+     - SIGNOFF OPEN, 25 passed; bench, gatesim, coverage, mutants open on 'tool:' rows
+     -
+   * - release run at ``5b0831e``
+     - SIGNOFF FAIL, 26 passed, the same four failed
+     - the release bars
+   * - whole run at ``a7f13d7``, ``make signoff``
+     - SIGNOFF PASS, 30 passed (frozen, antenna, rebuilt, levels not applicable); every own check passes
+     - the phase read; pending list empty; fault ``phase_from_time_product`` (21 faults)
+   * - release run from a clean clone of ``63e52b8``, ``make signoff SIGNOFF_ARGS=--release``, empty HOME
+     - SIGNOFF PASS with the release bars, 30 passed; every own check passes
+     - own check ``regs-edge`` and its fault ``ctrl_clear_late`` in place of ``gate-bench``,
+       ``coverage-standin`` and the fault ``gate_desc_bit_swapped``; every stage rebuilt from synthesis
+
+Both signed-off runs gave the recorded figures unchanged (record 18 of 18), so ``runs/signoff.csv`` was
+not renewed.
+The final DEF of the clean rebuild is byte for byte that of the run at ``a7f13d7`` (SHA-256
+``dd927b51f5ea7168baae1d6cf918c88eed0811929d196e9e4a2a6591b9b21b93`` in the sign-off report's inputs),
+and no layout input changed since ``5b0831e``.
+The release run, from its log:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       21 of 21 items passed
+   PASS  record       18 of 18 items passed
+   setup_slack_ns=0.021476 hold_slack_ns=0.008268 power_mw=70.056 cell_area_um2=7416.6
+   SIGNOFF PASS osmanthus_mhp_1300: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The bench passes all twelve runs on the RTL, and the netlist runs pass every run on the synthesized and
+the final netlist from three random starts and from all ones.
+Coverage is 100% of lines (1,034) and 99.4% of branches (330 of 332).
+The mutant check catches 29 of 30 and 17 of 20 in control (bars 26 and 14); its four survivors are a
+lane's ``product_valid`` reset to 1 (lane 3), a lane's sample gate always open (lane 2), a lane's
+``sample_valid`` without its reset (lane 6) and a blend slice's read gate without its reset term
+(slice 7), each of a kind that the four-state reset run catches and that its faults plant
+(verification plan, section "Mutants").
+The own checks of both runs pass: ``scan-sim``, ``reset-sim``, ``targets``, ``final-floorplan``,
+``views-budgets``, ``same-abstract``; at ``a7f13d7`` also the stand-ins ``bench``, ``gate-bench`` and
+``coverage-standin``, and in the clean run ``regs-edge`` in their place.
+
+Two probes of the sweep with a register write a core cycle late both pass the top-level testbench: a
+crossing that starts an access only at every other core edge, which the interface description allows,
+and ``CTRL.CLEAR`` a cycle after the other fields of its write, which it does not and which
+``make regs-edge`` catches (fault ``ctrl_clear_late``).
 
 
 Seeds
@@ -434,10 +514,9 @@ kept.
 Open items and weaknesses
 =========================
 
-- ``test=malformed`` fails in the sign-off simulator, which truncates ``$realtime`` to whole
-  nanoseconds, so the bench, gatesim, coverage and mutant items stand open on tool rows of the
-  pending list, and the release run fails; the testbench passes in the simulator's own build on the
-  RTL and on both netlists, and coverage and mutants are taken on the other eleven runs.
+- The top-level testbench cannot tell the edge at which the core receives a write: it passes
+  ``CTRL.CLEAR`` a cycle late, which only ``make regs-edge`` catches on the register file alone, and a
+  crossing that starts an access only at every other core edge.
 - Four mutant survivors (lane stage valid resets and clock-gate enables), each of a kind that the
   four-state reset run catches, as in release 1.2.
 - The worst setup slack moves by 13 ps over three seeds; the release layout is the worst of them.

@@ -134,6 +134,15 @@ Slack is at the slow corner in ps; hold is at the fast corner once a clock tree 
      - 0
      - 0
      - 13,596
+   * - 09, testbench's phase read
+     - layout 5b0831e, testbench a7f13d7, rebuilt clean by 63e52b8
+     - 1.30 GHz, GDS, sign-off PASS, and PASS with the release bars
+     - +21.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 13,596
 
 Releases
 ========
@@ -167,6 +176,6 @@ To build a release again, check out the second commit and run ``make signoff``.
      - SIGNOFF PASS, with the release bars
    * - 2.0
      - 09 (`record <09_release_2_0.rst>`__)
-     - ``5b0831e``
-     - ``dc4a35a``
-     - SIGNOFF OPEN (four simulator rows), release bars FAIL on the same rows
+     - ``5b0831e``; testbench's phase read ``a7f13d7``
+     - ``63e52b8`` (``dc4a35a`` before the testbench change, SIGNOFF OPEN on four simulator rows)
+     - SIGNOFF PASS, with the release bars

@@ -30,7 +30,7 @@ changed; every other item is that release's own.
 | 1.0 | 06 ([record](runs/06_closure.rst)) | `e049a86` | `f8c55a5` and `535e045` | SIGNOFF PASS, with the release bars |
 | 1.1 | 07 ([record](runs/07_release_1_1.rst)) | `cdc5c9e` | `162f902` | SIGNOFF PASS, with the release bars |
 | 1.2 | 08 ([record](runs/08_release_1_2.rst)) | `ce10f4f`, a change in metal on the layout of 1.1 | `ce10f4f` | SIGNOFF PASS, with the release bars |
-| 2.0 | 09 ([record](runs/09_release_2_0.rst)) | `5b0831e` | `dc4a35a` | SIGNOFF OPEN (four simulator rows); release bars FAIL on the same rows |
+| 2.0 | 09 ([record](runs/09_release_2_0.rst)) | `5b0831e`; testbench's phase read `a7f13d7` | `63e52b8`; `dc4a35a` rebuilt the layout before the testbench change (SIGNOFF OPEN) | SIGNOFF PASS, with the release bars |
 
 **Release 2.0** is the current release: the 1.30 GHz grade (769.23 ps), laid out anew with release 1.2's
 function and register map (`ID` 0x4D485032) as a drop-in for release 1.2, with its outline, pins and
@@ -42,7 +42,7 @@ It is signed off by `signoff/osmanthus_mhp_1300.toml` on the grade's locked limi
 
 ## Targets
 
-Every figure comes from run 09 (release 2.0, layout of commit `5b0831e`), measured by the `signoff`
+Every figure comes from run 09 (release 2.0, layout of commit `5b0831e`; testbench, coverage and mutant rows from its sign-off run at `a7f13d7`), measured by the `signoff`
 command unless the last column names one of the project's own checks; release 1.2's figures stand in
 [runs/09_release_2_0.rst](runs/09_release_2_0.rst) beside them.
 Figures that rest on the RAMs' typical-only Liberty and their stated power (timing through the RAMs,
@@ -70,9 +70,10 @@ power and IR drop) are estimates.
 | slice placement | in its lane column, within 2 um of its site | 5,616 registers, all at 0.00 um | `make final-floorplan` |
 | scan | 16 + 1 chains, full scan | 17 chains of 609 to 610 and 120 flops flushed | `make scan-sim` |
 | DRC, LVS, router markers | none beyond a stock block | 0 | drc, lvs, routing |
-| testbench | every run passes | 11 of 12 in sign-off's simulator; 12 of 12 in the simulator's own build, and `test=malformed` on both netlists | bench (open), `make bench`, `make gate-bench` |
-| coverage | 90% of lines and branches | 100% lines, 99.4% branches, on the eleven runs | `make coverage-standin` (sign-off's item open) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20, on the eleven runs | `make coverage-standin` (sign-off's item open) |
+| testbench | every run passes | 12 of 12 on the RTL; 12 of 12 on the synthesized and the final netlist, each from three random starts and from all ones | bench, gatesim |
+| coverage | 90% of lines and branches | 100% lines (1,034), 99.4% branches (330 of 332), on all twelve runs | coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control, on all twelve runs; the four survivors are listed | mutants |
+| every field of a register write at the edge of the write | the interface description | met on the register file alone | `make regs-edge` |
 | workload power | | 70.1 mW at TT, 47.6 mW of it in the RAMs, 6.3 mW in the clock tree, 0.94 mW leakage (estimate) | power |
 
 The placed cells are made up as follows (`make hold-breakdown`, run 09).
@@ -91,18 +92,23 @@ The placed cells are made up as follows (`make hold-breakdown`, run 09).
 
 ## Status
 
-**Release 2.0 is not signed off.** The whole sign-off run of run 09 gives SIGNOFF OPEN: every check
-passes but the bench, gatesim, coverage and mutant items of `test=malformed`, which stand on pending rows
-whose reason starts with 'tool:'. The release run fails on the same four items, since the release bars
-allow nothing open. The sign-off simulator rounds `$realtime` down to whole nanoseconds, so the locked
-testbench's register-write sweep aligns its trials at the wrong clock phase at 769.23 ps and counts the
-write a cycle late; the testbench passes in the simulator's own build on the RTL and on both netlists,
-and fails in the sign-off simulator in the same way on release 1.2's RTL at this clock
-([doc/verification.rst](doc/verification.rst), section "Sign-off simulator and the write sweep").
-Every other sign-off item, every goal of the grade and every own check passes.
-A `make signoff` from a clean clone of `dc4a35a`, with an empty HOME, rebuilt every stage, gave a final DEF
-identical to run 09's, the same figures (record 18 of 18) and the same verdict, and every own check
-passed.
+**Release 2.0 is signed off.** The layout is run 09's (commit `5b0831e`), unchanged; the testbench
+differs from release 1.2's only in how its register-write sweep reads the clock phase (commit
+`a7f13d7`).
+A `make signoff` with `SIGNOFF_ARGS=--release` from a clean clone of `63e52b8`, with an empty HOME and
+the locked files beside it, rebuilt every stage from synthesis, gave a final DEF identical to run 09's,
+the figures above (record 18 of 18) and SIGNOFF PASS with the release bars (30 passed; frozen, antenna,
+rebuilt and levels not applicable), and every own check passed.
+The whole run without the release bars gave SIGNOFF PASS too (commit `a7f13d7`).
+No pending row is left.
+
+The sign-off command's simulator (Verilator 5.046) forms a product that has `$realtime` as an operand on
+the whole nanoseconds (`$realtime * 1000.0` at 2777.87 ns gives 2777000.0), while it keeps the fraction
+where the time is printed, assigned to a real or added to one; release 1.2's testbench took its phase
+from such a product, so at 769.23 ps its sweep counted the write a core cycle late in that simulator.
+The testbench now reads the time into a real before it scales it, as
+[doc/verification.rst](doc/verification.rst), section "Sign-off simulator and the write sweep", shows
+with the probe module, the diff and the fault that puts the old product back.
 
 Closed:
 - 1.30 GHz met at SS under the locked 25 ps uncertainty at three placement seeds (+21.5, +24.5,
@@ -110,6 +116,8 @@ Closed:
 - release 1.2's function as ordinary RTL, with two timing changes of the RTL (the blend's read term a
   stage earlier, the statistics unit's cross products over two stages), SLVT clock trees and the reset
   synchronizers clocked at the registers' mean arrival;
+- the testbench on the RTL and on both netlists, coverage and mutants in the sign-off command, on all
+  twelve runs;
 - the drop-in abstract: release 1.2's outline, pins, layers and pin order, held by `make same-abstract`;
 - design for test and the block's plans: 17 chains flushed, clock gating, slice placement, the spare
   clusters placed again for the new netlist;
@@ -119,10 +127,19 @@ Closed:
   section "Release 2.0");
 - the specification, interface, review table (rows G1 to G5) and verification plan.
 
+The stand-ins of the earlier sign-off simulator rows left with them: `make gate-bench` (the
+testbench's `test=malformed` on both netlists) and `make coverage-standin` (coverage and mutants on
+the other eleven runs), since the sign-off command now runs those items in full.
+`make bench` stays as a development run in the project's simulator build, outside the own checks.
+`make regs-edge` is a new own check.
+
 Open:
-- the four sign-off items of `test=malformed` above (tool rows), and with them the release bars;
 - four mutant survivors that no test at the ports can see, of the kinds that the four-state reset run
   catches, listed in [doc/verification.rst](doc/verification.rst);
+- the top-level testbench cannot tell the edge at which the core receives a write: it passes a
+  `CTRL.CLEAR` that takes effect a cycle late, which only `make regs-edge` catches on the register file
+  alone, and a crossing that starts an access only at every other core edge, which the interface
+  description allows;
 - DRC is judged on the windows that the sign-off command draws (49 of 242), and the RAMs are black boxes
   for DRC and LVS;
 - power and drop are estimates, and the SPEFs are identical at every corner;
@@ -133,15 +150,16 @@ Open:
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs.
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the model tests, the flow
-through detailed placement with its checks, equivalence of the placed netlist with the RTL, the early
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the model tests, the
+register file's own bench, the flow through detailed placement with its checks, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed DEF, the floorplan check, the scan shift and four-state reset simulations and the
 target check.
 
 `make signoff` builds release 2.0 from a clean checkout to the GDS and the hand-off views, and runs the
 sign-off command and the project's own checks; `SIGNOFF_ARGS=--release` adds the release bars.
 `make flow` stops after detailed placement, `make views` builds the hand-off views and reads each one
-back, `make bench` runs the testbench, `make gate-bench` runs `test=malformed` on both netlists,
+back, `make bench` runs the testbench in the project's simulator build, `make regs-edge` runs the
+register file's own bench, `make realtime-probe` prints the `$realtime` probe in both simulators,
 `make census` sorts the setup endpoints of a stage's database by class of logic, `make hold-breakdown`
 counts the hold buffers by endpoint class and the placed cells by origin, `make path-trace` takes the
 worst setup paths apart, and `make picture` draws the picture above.
