@@ -80,3 +80,12 @@ min = 7.76
 [[goal]]
 figure = "die_area_um2"
 max = 22536
+
+# release 2.1: workload power at TT, with the setup margin at SS kept while power is cut
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
