@@ -174,6 +174,7 @@ set clock_max_slew   50
 
 # clock taps and scan order after the tree, in ps at FF
 set ram_clock_lead   40
+set ram_gate_cell    ICGx4_ASAP7_75t_SL
 set reset_sync_clock_lead 0
 set scan_jump_band   2
 

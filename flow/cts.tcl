@@ -53,20 +53,39 @@ detailed_placement
 # RAM clock pins
 # The tree builder would give the RAMs a macro tree of their own, clocked well before the
 # registers, so their clock pins come off the port nets here and join the register tree below.
+# A RAM clock behind its own clock gate takes the gate's clock pin off the tree instead, and the
+# gate is placed beside the RAM clock pin that it drives.
 set ram_clock_pins {}
+set gated_ram_pins 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set ram_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set tree_pin $iterm
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+                set tree_pin [$gate findITerm CLK]
+                lassign [$iterm getAvgXY] found x y
+                $gate setLocation [expr {$x - 2 * $dbu}] $y
+                $gate setPlacementStatus PLACED
+            }
+        }
+        set tree_net [$tree_pin getNet]
+        if {$tree_net eq "NULL"} continue
+        set ports [lmap bterm [$tree_net getBTerms] { $bterm getName }]
         if {[llength $ports] && [lindex $ports 0] in {clk_core clk_fabric}} {
-            lappend ram_clock_pins [list $iterm [lindex $ports 0] [list [$inst getName] [lindex $ports 0]] $ram_clock_lead]
-            $iterm disconnect
+            lappend ram_clock_pins [list $tree_pin [lindex $ports 0] [list [$inst getName] [lindex $ports 0]] $ram_clock_lead $ram_pin]
+            $tree_pin disconnect
+            if {$tree_pin ne $iterm} {
+                incr gated_ram_pins
+            }
         }
     }
 }
-puts "clock tree: [llength $ram_clock_pins] RAM clock pins held off the tree"
+puts "clock tree: [llength $ram_clock_pins] RAM clock pins held off the tree, $gated_ram_pins of them behind a gate"
 
 # reset synchronizers
 # A reset pin's minimum input delay counts from the registers' mean clock arrival. A synchronizer
@@ -81,7 +100,8 @@ foreach group {u_core_reset u_fabric_reset} {
             error "[$inst getName] is not clocked straight from a clock port"
         }
         set port [lindex $ports 0]
-        lappend ram_clock_pins [list $iterm $port [list $group $port] $reset_sync_clock_lead]
+        lappend ram_clock_pins [list $iterm $port [list $group $port] $reset_sync_clock_lead \
+            "[$inst getName]/CLK"]
         $iterm disconnect
     }
 }
@@ -153,6 +173,16 @@ foreach entry $ram_clock_pins {
     if {$best eq ""} {
         error "no leaf of the $port tree for [$ram getName]"
     }
+
+    # A RAM's clock gate takes the place of its buffer, in a strong flavour, because a gate of the
+    # smallest size behind a buffer put two stages and a slow edge between the tap and the RAM.
+    if {[string match ICG* [[$ram getMaster] getName]]} {
+        $ram swapMaster [[ord::get_db] findMaster $ram_gate_cell]
+        $iterm connect [[$best findITerm A] getNet]
+        puts [format "clock tree: %s fed beside leaf %s, %.1f um away" [$ram getName] [$best getName] \
+            [expr {$best_distance / double($dbu)}]]
+        continue
+    }
     set name "clkbuf_ram_$ram_buffers"
     set buffer [odb::dbInst_create $block $clock_master $name]
     $buffer setLocation [expr {$x + $dbu}] $y
@@ -209,30 +239,35 @@ foreach port {clk_core clk_fabric} {
 }
 set tapped [dict create]
 foreach entry $ram_clock_pins {
-    lassign $entry iterm port key lead
-    set ram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set ram_buffer [[driver_of [$iterm getNet]] getInst]
+    lassign $entry iterm port key lead ram_pin
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set ram_buffer [$iterm getInst]
+        set buffer_input $iterm
+    } else {
+        set ram_buffer [[driver_of [$iterm getNet]] getInst]
+        set buffer_input [$ram_buffer findITerm A]
+    }
+    set target [expr {[dict get $register_mean $port] - $lead}]
     if {[dict exists $tapped [$ram_buffer getName]]} {
-        puts [format "clock tree: %s at %.1f ps" $ram_pin [fast_arrival $ram_pin]]
+        puts [format "clock tree: %s at %.1f ps, target %.1f ps" $ram_pin [fast_arrival $ram_pin] $target]
         continue
     }
     dict set tapped [$ram_buffer getName] 1
-    set target [expr {[dict get $register_mean $port] - $lead}]
 
-    set net [[$ram_buffer findITerm A] getNet]
+    set net [$buffer_input getNet]
     set tap [odb::dbInst_create $block $clock_master "[$ram_buffer getName]_tap"]
     set tap_net [odb::dbNet_create $block "[$ram_buffer getName]_tap_net"]
     $tap_net setSigType CLOCK
     [$tap findITerm Y] connect $tap_net
-    [$ram_buffer findITerm A] disconnect
-    [$ram_buffer findITerm A] connect $tap_net
+    $buffer_input disconnect
+    $buffer_input connect $tap_net
     $tap setPlacementStatus PLACED
 
     set taps {}
     while {$net ne "NULL"} {
         set driver [driver_of $net]
         if {$driver eq "NULL"} {
-            lassign [[$ram_buffer findITerm A] getAvgXY] found x y
+            lassign [$buffer_input getAvgXY] found x y
         } else {
             lassign [$driver getAvgXY] found x y
         }
@@ -254,8 +289,8 @@ foreach entry $ram_clock_pins {
     [$tap findITerm A] connect $net
     $tap setLocation [expr {$x + $dbu}] $y
     estimate_parasitics -placement
-    puts [format "clock tree: %s at %.1f ps from %s, registers' mean %.1f ps" $ram_pin [fast_arrival $ram_pin] \
-        [$net getName] [dict get $register_mean $port]]
+    puts [format "clock tree: %s at %.1f ps, target %.1f ps, from %s, registers' mean %.1f ps" $ram_pin \
+        [fast_arrival $ram_pin] $target [$net getName] [dict get $register_mean $port]]
 }
 detailed_placement
 

@@ -89,6 +89,7 @@ module mhp_ibuf #(
     mhp_buf_ram u_buf_ram (
       .clk          (clk),
       .rst          (rst),
+      .test_mode    (test_mode),
       .read_request (read_request),
       .read_address (read_stage_word[8:1]),
       .write_request(write_request),

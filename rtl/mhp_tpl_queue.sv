@@ -1,6 +1,7 @@
 module mhp_tpl_queue (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        push,
   input  logic [39:0] push_data,
   input  logic        fetch,
@@ -43,6 +44,7 @@ module mhp_tpl_queue (
   mhp_tpl_ram u_ram (
     .clk          (clk),
     .rst          (rst),
+    .test_mode    (test_mode),
     .read_enable  (read_enable_q),
     .read_address (read_address_q),
     .read_data    (read_word),

@@ -289,6 +289,7 @@ module mhp_tpl_stats (
     mhp_tpl_queue u_queue (
       .clk       (clk),
       .rst       (rst),
+      .test_mode (test_mode),
       .push      (ref_valid_q),
       .push_data (ref_data_q[40*list +: 40]),
       .fetch     (fetch),

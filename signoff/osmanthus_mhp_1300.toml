@@ -40,6 +40,12 @@ fails = "bench"
 patch = "tests/faults/bridge_rdata_load.patch"
 fails = "bench"
 
+# a buffer RAM's clock gate enabled by the request term that loads chip_enable: the gate passes the
+# edge before each access and blocks the access itself
+[[fault]]
+patch = "tests/faults/buf_ram_gate_from_request.patch"
+fails = "bench"
+
 # the write sweep's phase taken from a product with $realtime, which the sign-off simulator evaluates
 # on whole nanoseconds: the sweep counts the write's data a core cycle late
 [[fault]]
