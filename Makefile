@@ -317,6 +317,12 @@ hold-breakdown: $(BUILD_DIR)/12_eco.odb
 	$(call run_logged,$(PNR) flow/hold_breakdown.tcl,hold_breakdown)
 	@cat $(BUILD_DIR)/hold_breakdown.txt
 
+# power of a sign-off run by class, unit and clock gate, from its power table and activity
+LIMITS ?= signoff/$(DESIGN)_1300.limits.toml
+power-breakdown:
+	@mkdir -p $(BUILD_DIR)
+	python3 scripts/power_breakdown.py --run $(SIGNOFF_DIR) --limits $(LIMITS) --output $(BUILD_DIR)/power_breakdown.txt
+
 # worst setup paths on the routed design with their clocks, stages, added buffers and placement
 # Sign-off's slacks need sign-off's parasitics of the corner in IN_SPEF. TRACE_ENDPOINTS lists
 # further endpoints to trace and is best given in the environment, because register pin names
@@ -342,7 +348,7 @@ ABSTRACT_REFERENCE := pins/release_1_2.abstract
 same-abstract: $(BUILD_DIR)/$(DESIGN).lef
 	python3 scripts/abstract_pins.py --lef $< --check $(ABSTRACT_REFERENCE)
 
-.PHONY: final-floorplan picture hold-breakdown path-trace census same-abstract
+.PHONY: final-floorplan picture hold-breakdown path-trace census same-abstract power-breakdown
 
 # continuous integration
 CI_STEPS := signoff-function pytest regs-edge flow equivalence early floorplan scan-sim reset-sim targets
