@@ -238,9 +238,11 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 # reports and malformed descriptors one cycle before, in and one cycle after the write's cycle.
 REGS_EDGE_DIR = $(BUILD_DIR)/regs_edge
 
-regs-edge: rtl/mhp_regs.sv tb/regs_edge_tb.sv
+REGS_EDGE_FILES := sim/asap7_cells.sv rtl/mhp_clock_gate.sv rtl/mhp_regs.sv tb/regs_edge_tb.sv
+
+regs-edge: $(REGS_EDGE_FILES)
 	@rm -rf $(REGS_EDGE_DIR) && mkdir -p $(REGS_EDGE_DIR)
-	@printf '%s\n' rtl/mhp_regs.sv tb/regs_edge_tb.sv > $(REGS_EDGE_DIR)/files.f
+	@printf '%s\n' $(REGS_EDGE_FILES) > $(REGS_EDGE_DIR)/files.f
 	@$(SIM_REGS) -f $(REGS_EDGE_DIR)/files.f > $(REGS_EDGE_DIR)/regs_edge.log 2>&1; status=$$?; \
 	grep -E '^REGS |^regs edge' $(REGS_EDGE_DIR)/regs_edge.log; \
 	[ $$status = 0 ] && grep -qx 'REGS PASS' $(REGS_EDGE_DIR)/regs_edge.log && ! grep -q 'REGS FAIL' $(REGS_EDGE_DIR)/regs_edge.log \
@@ -323,6 +325,16 @@ power-breakdown:
 	@mkdir -p $(BUILD_DIR)
 	python3 scripts/power_breakdown.py --run $(SIGNOFF_DIR) --limits $(LIMITS) --output $(BUILD_DIR)/power_breakdown.txt
 
+# register banks that can take a clock gate on their load condition, from the synthesized netlist and
+# a sign-off run's activity, power at TT and setup slack at SS. The netlist is no prerequisite, so
+# that the listing never starts a synthesis of newer RTL against the sign-off run's data.
+BANK_LIBS = $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LS]*VT_TT_nldm_*.lib*)) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+bank-selection:
+	python3 scripts/select_banks.py --netlist $(NETLIST) --signoff $(SIGNOFF_DIR) \
+	    --out $(BUILD_DIR)/bank_selection.txt $(BANK_LIBS)
+
 # worst setup paths on the routed design with their clocks, stages, added buffers and placement
 # Sign-off's slacks need sign-off's parasitics of the corner in IN_SPEF. TRACE_ENDPOINTS lists
 # further endpoints to trace and is best given in the environment, because register pin names
@@ -348,7 +360,7 @@ ABSTRACT_REFERENCE := pins/release_1_2.abstract
 same-abstract: $(BUILD_DIR)/$(DESIGN).lef
 	python3 scripts/abstract_pins.py --lef $< --check $(ABSTRACT_REFERENCE)
 
-.PHONY: final-floorplan picture hold-breakdown path-trace census same-abstract power-breakdown
+.PHONY: final-floorplan picture hold-breakdown path-trace census same-abstract power-breakdown bank-selection
 
 # continuous integration
 CI_STEPS := signoff-function pytest regs-edge flow equivalence early floorplan scan-sim reset-sim targets

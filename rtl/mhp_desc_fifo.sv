@@ -1,6 +1,7 @@
 module mhp_desc_fifo (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   input  logic        desc_valid,
   output logic        desc_ready,
@@ -89,17 +90,31 @@ module mhp_desc_fifo (
   assign fixed_entry[25:18] = tag;
 
   // error report
+  logic error_report_clock;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_error <= 1'b0;
+    end else begin
+      desc_error <= port_error;
+    end
+  end
+
+  mhp_clock_gate u_error_report_gate (
+    .clk      (clk),
+    .enable   (port_taken),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(error_report_clock)
+  );
+
+  always_ff @(posedge error_report_clock) begin
+    if (rst) begin
       desc_error_code <= 5'd0;
       desc_error_tag <= 8'd0;
     end else begin
-      desc_error <= port_error;
-      if (port_taken) begin
-        desc_error_code <= error_code;
-        desc_error_tag <= tag;
-      end
+      desc_error_code <= error_code;
+      desc_error_tag <= tag;
     end
   end
 
@@ -131,13 +146,23 @@ module mhp_desc_fifo (
   assign td_lic = td_entry[10:9];
   assign td_advance = (td_pop & td_valid) | (td_present & ~td_lic_set);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int index = 0; index < DEPTH; index++) begin
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clock;
+
+    mhp_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (port_taken && write_pointer[1:0] == 2'(index)),
+      .reset    (rst),
+      .test_mode(test_mode),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (rst) begin
         entry[index] <= 26'd0;
+      end else begin
+        entry[index] <= fixed_entry;
       end
-    end else if (port_taken) begin
-      entry[write_pointer[1:0]] <= fixed_entry;
     end
   end
 

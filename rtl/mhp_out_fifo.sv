@@ -143,16 +143,32 @@ module mhp_out_fifo #(
     if (rst) begin
       tag_write_index <= '0;
       tag_read_index <= '0;
-      for (int slot = 0; slot < TAG_DEPTH; slot++) begin
-        tag_entry[slot] <= 8'd0;
-      end
     end else begin
       if (tag_push) begin
-        tag_entry[tag_write_index] <= tag_value;
         tag_write_index <= tag_write_index + 1'b1;
       end
       if (block_transfer) begin
         tag_read_index <= tag_read_index + 1'b1;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < TAG_DEPTH; slot++) begin : g_tag
+    logic tag_clock;
+
+    mhp_clock_gate u_tag_gate (
+      .clk      (clk),
+      .enable   (tag_push && tag_write_index == TAG_BITS'(slot)),
+      .reset    (rst),
+      .test_mode(test_mode),
+      .gated_clk(tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      if (rst) begin
+        tag_entry[slot] <= 8'd0;
+      end else begin
+        tag_entry[slot] <= tag_value;
       end
     end
   end

@@ -26,6 +26,7 @@ module mhp_param_dist #(
   logic [GROUPS-1:0] group_load;
   logic              latency_running;
   logic [7:0]        latency_count;
+  logic              latency_clock;
 
   // trunk register between the solver and the lane field
   mhp_clock_gate u_trunk_gate (
@@ -87,17 +88,34 @@ module mhp_param_dist #(
   always_ff @(posedge clk) begin
     if (rst) begin
       latency_running <= 1'b0;
-      latency_count <= '0;
       lat_valid <= 1'b0;
-      lat_cycles <= '0;
     end else begin
       lat_valid <= par_loaded;
       if (par_slot_take) begin
         latency_running <= 1'b1;
-        latency_count <= 8'd2;
       end else if (par_loaded) begin
         latency_running <= 1'b0;
-      end else if (latency_running && latency_count != 8'd255) begin
+      end
+    end
+  end
+
+  // the count and the reported figure load only while a template is timed
+  mhp_clock_gate u_latency_gate (
+    .clk      (clk),
+    .enable   (par_slot_take | latency_running | par_loaded),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(latency_clock)
+  );
+
+  always_ff @(posedge latency_clock) begin
+    if (rst) begin
+      latency_count <= '0;
+      lat_cycles <= '0;
+    end else begin
+      if (par_slot_take) begin
+        latency_count <= 8'd2;
+      end else if (!par_loaded && latency_running && latency_count != 8'd255) begin
         latency_count <= latency_count + 8'd1;
       end
       if (par_loaded) begin

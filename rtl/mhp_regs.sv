@@ -1,6 +1,7 @@
 module mhp_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   input  logic        reg_access,
   input  logic        reg_write,
@@ -90,7 +91,17 @@ module mhp_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic last_tag_clock;
+
+  mhp_clock_gate u_last_tag_gate (
+    .clk      (clk),
+    .enable   (blk_done),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(last_tag_clock)
+  );
+
+  always_ff @(posedge last_tag_clock) begin
     if (rst) begin
       last_tag <= 8'd0;
       last_tag_valid <= 1'b0;
@@ -103,8 +114,17 @@ module mhp_regs (
   // template latency
   logic [7:0] latency_last;
   logic [7:0] latency_max;
+  logic       latency_clock;
 
-  always_ff @(posedge clk) begin
+  mhp_clock_gate u_latency_gate (
+    .clk      (clk),
+    .enable   (lat_valid | clear_counts),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(latency_clock)
+  );
+
+  always_ff @(posedge latency_clock) begin
     if (rst) begin
       latency_last <= 8'd0;
     end else if (lat_valid) begin
@@ -112,7 +132,7 @@ module mhp_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge latency_clock) begin
     if (rst) begin
       latency_max <= 8'd0;
     end else if (clear_counts) begin
@@ -125,8 +145,17 @@ module mhp_regs (
   // descriptor error capture, a new error wins over a clear in the same cycle
   logic [4:0] error_code;
   logic [7:0] error_tag;
+  logic       error_clock;
 
-  always_ff @(posedge clk) begin
+  mhp_clock_gate u_error_gate (
+    .clk      (clk),
+    .enable   (desc_error | clear_error),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(error_clock)
+  );
+
+  always_ff @(posedge error_clock) begin
     if (rst) begin
       error_desc <= 1'b0;
       error_code <= 5'd0;
@@ -144,8 +173,17 @@ module mhp_regs (
 
   // scratch
   logic [31:0] scratch;
+  logic        scratch_clock;
 
-  always_ff @(posedge clk) begin
+  mhp_clock_gate u_scratch_gate (
+    .clk      (clk),
+    .enable   (write_scratch),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(scratch_clock)
+  );
+
+  always_ff @(posedge scratch_clock) begin
     if (rst) begin
       scratch <= 32'd0;
     end else if (write_scratch) begin

@@ -6,6 +6,7 @@ module mhp_sched #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 test_mode,
   input  logic                 sd_valid,
   output logic                 sd_pop,
   input  logic [31:0]          sd_data,
@@ -99,25 +100,41 @@ module mhp_sched #(
   assign sd_pop = sd_valid & ~next_valid;
   assign size_code = 4'(sd_data[2:0]) + 4'(sd_data[5:3]) + 4'd1;
 
+  logic next_clock;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       next_valid <= 1'b0;
+    end else if (sd_pop) begin
+      next_valid <= 1'b1;
+    end else if (block_load) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  mhp_clock_gate u_next_gate (
+    .clk      (clk),
+    .enable   (sd_pop),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    if (rst) begin
       next_beats_minus1 <= 9'd0;
       next_extra <= 2'd0;
       next_alphas <= 2'd0;
       next_widx <= 3'd0;
       next_lic <= 1'b0;
       next_tag <= 8'd0;
-    end else if (sd_pop) begin
-      next_valid <= 1'b1;
+    end else begin
       next_beats_minus1 <= ~(9'h1FF << size_code);
       next_extra <= sd_data[15:14];
       next_alphas <= sd_data[17:16];
       next_widx <= sd_data[13:11];
       next_lic <= sd_data[9] | sd_data[10];
       next_tag <= sd_data[31:24];
-    end else if (block_load) begin
-      next_valid <= 1'b0;
     end
   end
 
@@ -152,15 +169,37 @@ module mhp_sched #(
   assign block_load = next_valid & (~block_valid | block_end);
 
   // block and pass sequencing
-  always_ff @(posedge clk) begin
+  logic block_clock;
+
+  mhp_clock_gate u_block_gate (
+    .clk      (clk),
+    .enable   (block_load),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
     if (rst) begin
-      block_valid <= 1'b0;
       block_beats_minus1 <= 9'd0;
       block_extra <= 2'd0;
       block_alphas <= 2'd0;
       block_widx <= 3'd0;
       block_lic <= 1'b0;
       block_tag <= 8'd0;
+    end else begin
+      block_beats_minus1 <= next_beats_minus1;
+      block_extra <= next_extra;
+      block_alphas <= next_alphas;
+      block_widx <= next_widx;
+      block_lic <= next_lic;
+      block_tag <= next_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_valid <= 1'b0;
       pass_number <= 2'd0;
       beat_word <= 9'd0;
       beats_left <= 9'd0;
@@ -168,12 +207,6 @@ module mhp_sched #(
       beat_last <= 1'b0;
     end else if (block_load) begin
       block_valid <= 1'b1;
-      block_beats_minus1 <= next_beats_minus1;
-      block_extra <= next_extra;
-      block_alphas <= next_alphas;
-      block_widx <= next_widx;
-      block_lic <= next_lic;
-      block_tag <= next_tag;
       pass_number <= 2'd0;
       beat_word <= 9'd0;
       beats_left <= next_beats_minus1;

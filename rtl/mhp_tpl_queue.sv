@@ -15,21 +15,18 @@ module mhp_tpl_queue (
   logic        read_enable_q;
   logic [6:0]  read_address_q;
   logic [63:0] read_word;
+  logic        write_data_clock;
 
   // the address registers are the queue pointers and step after each access
   always_ff @(posedge clk) begin
     if (rst) begin
       write_enable_q <= 1'b0;
       write_address_q <= '0;
-      write_data_q <= '0;
       read_enable_q <= 1'b0;
       read_address_q <= '0;
       count <= '0;
     end else begin
       write_enable_q <= push;
-      if (push) begin
-        write_data_q <= push_data;
-      end
       if (write_enable_q) begin
         write_address_q <= write_address_q + 7'd1;
       end
@@ -38,6 +35,23 @@ module mhp_tpl_queue (
         read_address_q <= read_address_q + 7'd1;
       end
       count <= count + 8'(push) - 8'(fetch);
+    end
+  end
+
+  // write data, loaded with a push
+  mhp_clock_gate u_write_data_gate (
+    .clk      (clk),
+    .enable   (push),
+    .reset    (rst),
+    .test_mode(test_mode),
+    .gated_clk(write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    if (rst) begin
+      write_data_q <= '0;
+    end else begin
+      write_data_q <= push_data;
     end
   end
 

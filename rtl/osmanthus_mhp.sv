@@ -145,6 +145,7 @@ module osmanthus_mhp #(
   mhp_regs u_regs (
     .clk            (clk_core),
     .rst            (rst_core),
+    .test_mode      (test_mode),
     .reg_access     (reg_access),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -177,6 +178,7 @@ module osmanthus_mhp #(
   mhp_desc_fifo u_desc_fifo (
     .clk            (clk_core),
     .rst            (rst_core),
+    .test_mode      (test_mode),
     .desc_valid     (desc_valid),
     .desc_ready     (desc_ready),
     .desc_data      (desc_data),
@@ -307,6 +309,7 @@ module osmanthus_mhp #(
   ) u_sched (
     .clk                (clk_core),
     .rst                (rst_core),
+    .test_mode          (test_mode),
     .sd_valid           (sd_valid),
     .sd_pop             (sd_pop),
     .sd_data            (sd_data),

@@ -36,6 +36,7 @@ module regs_edge_tb;
   mhp_regs dut (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (1'b0),
     .reg_access     (reg_access),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
