@@ -29,7 +29,10 @@ module reset_rules_domain (
   input logic rectpl_valid,
   input logic rectpl_ready,
   input logic desc_valid,
-  input logic desc_ready
+  input logic desc_ready,
+  input logic ahb_hsel,
+  input logic [1:0] ahb_htrans,
+  input logic ahb_hready
 );
 
   // synchronized resets as the pins give them, independent of the design's synchronizers
@@ -56,6 +59,16 @@ module reset_rules_domain (
   assign transfer = (hyp_valid & hyp_ready) | (reftpl_valid & reftpl_ready) | (rectpl_valid & rectpl_ready)
                     | (desc_valid & desc_ready);
 
+  // a register access loads the register file, so it ends a quiet run too
+  int register_accesses = 0;
+  int register_accesses_seen = 0;
+
+  always @(posedge clk_fabric) begin
+    if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) begin
+      register_accesses++;
+    end
+  end
+
   always @(posedge clk_core) begin
     if (core_in_reset && !core_reset_before) begin
       core_resets++;
@@ -70,7 +83,8 @@ module reset_rules_domain (
     if (core_in_reset) begin
       core_armed <= 1'b1;
       core_quiet <= 1'b1;
-    end else if (transfer === 1'b1) begin
+      register_accesses_seen <= register_accesses;
+    end else if (transfer === 1'b1 || register_accesses != register_accesses_seen) begin
       core_quiet <= 1'b0;
     end
   end
@@ -153,9 +167,9 @@ module reset_rules_gate (
     end
   end
 
-  // every gate is open at each reset edge. from a reset until a stream transfer enters the core, every
-  // enable but the input ports' is low and its gate closed, and outside a reset a gate opens only with
-  // its enable high. test mode forces every gate open, so its edges are not judged.
+  // every gate is open at each reset edge. from a reset until a stream transfer or a register access
+  // enters the core, every enable but the input ports' is low and its gate closed, and outside a reset
+  // a gate opens only with its enable high. test mode forces every gate open, so its edges are not judged.
   always @(negedge clk) begin
     if (edge_armed && edge_test === 1'b0) begin
       if (edge_reset && !pulsed) begin
