@@ -105,7 +105,7 @@ module mhp_regs (
     if (rst) begin
       last_tag <= 8'd0;
       last_tag_valid <= 1'b0;
-    end else if (blk_done) begin
+    end else begin
       last_tag <= blk_done_tag;
       last_tag_valid <= 1'b1;
     end
@@ -186,7 +186,7 @@ module mhp_regs (
   always_ff @(posedge scratch_clock) begin
     if (rst) begin
       scratch <= 32'd0;
-    end else if (write_scratch) begin
+    end else begin
       scratch <= reg_wdata;
     end
   end
