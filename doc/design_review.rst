@@ -8,6 +8,8 @@ the clock, reset and power plans, and the design's own hazards.
 A second pass over the plan and the requirements added the cases B1 to B4, a review of the register
 map of release 1.1 added C1, and a review of the plan of release 2.0 (the 1.30 GHz grade, its locked
 limits and its locked testbench, read against the budgets) added G1 to G5.
+A review of the plan of release 2.1 (clock gating for power, read with the grade's limits and the RTL,
+specification and tree script of release 2.0) added P1 to P6.
 Each row gives the failing case, its severity, the fix and the test or run that covers it.
 Bench runs are named by their plusargs.
 
@@ -178,3 +180,54 @@ Bench runs are named by their plusargs.
      - none
      - none needed
      - port budgets and template latency of run 09
+   * - P1
+     - A buffer RAM's gate enabled by ``read_request | write_request``, the term that loads
+       ``chip_enable``, passes the edge after the request and blocks the next one, at which the RAM acts.
+       A lone access and the last of each run of accesses are lost, a pass with an access in every other
+       cycle loses all its reads and writes, and the last reference word of a template burst (the only
+       one at N = 4) is never written.
+     - serious
+     - Each RAM gate is enabled by the registered pin that it serves (``chip_enable``, the template
+       RAM's ``read_enable`` and ``write_enable``), and each RAM wrapper asserts both ways that an edge
+       reaches the RAM exactly when its enable is set.
+     - ``test=short`` and ``test=tpl_ahead``, bit-exact on the RTL and both netlists; the wrapper
+       assertions on every run; the fault ``buf_ram_gate_from_request``, which fails the testbench
+   * - P2
+     - The bridge's held address, data and read words take no reset and change rarely, so the bank
+       selection picks them. The gate's enable is ORed with the reset, so ``held_wdata`` reloads from the
+       AHB write data at every edge of a fabric reset and the core writes a changed value, which breaks
+       R4.
+     - serious
+     - Registers without a reset and registers with no load condition are never gated, nor are banks
+       with under 60 ps of D slack at SS (about 50 ps on the load condition, with 10 ps in hand).
+     - ``test=fabric_reset`` and ``test=core_reset`` on the gated netlists; the listing of
+       ``make bank-selection``, which gives each bank left out and the reason
+   * - P3
+     - The tree script finds RAM clock pins only on the clock-port nets and taps them 40 ps ahead of the
+       registers' mean arrival for the RAMs' 50 ps of input hold. Behind a gate it finds none, so each
+       RAM is clocked at a leaf arrival plus the gate delay, and about 670 RAM inputs lose 40 ps of hold
+       plus that delay at FF, where run 09 has +8.3 ps against the +6.1 ps goal.
+     - serious
+     - Each RAM gate takes the RAM's place in the tap scheme. The tree script takes the gate's clock pin
+       off the tree builder, places the gate beside the RAM as an SLVT ``ICGx4`` and taps it so that the
+       RAM clock pin, measured through the gate, is 40 ps ahead of the mean.
+     - run 10: the tree log, which lists each gated RAM clock pin with its arrival and target, and
+       ``make hold-breakdown`` with no growth in hold cells on RAM inputs
+   * - P4
+     - The +10 ps setup goal at SS of release 2.1 is closer than the 13 ps spread of the worst setup
+       slack over three placement seeds in run 09, so one layout can meet or miss it by chance.
+     - moderate
+     - The new netlist is laid out at three placement seeds.
+     - run 10: the slack check at each seed, in the run record's seed table
+   * - P5
+     - The new gates add their test enables to the ``test_mode`` tree, whose buffers were sized after a
+       slew of 351 ps against 320 ps on routed wires (run 09).
+     - moderate
+     - The tree's slew is checked again on routed wires.
+     - run 10: the electrical check in shift mode
+   * - P6
+     - The estimate of about 46 mW leaves out the new gates' own clock power and assumes the share of
+       the register bank gates, so it cannot show that the 50 mW goal is met.
+     - moderate
+     - Both are measured on a trial layout before the goal is judged.
+     - run 10: the power check and ``make power-breakdown`` of the trial

@@ -384,6 +384,299 @@ next one.
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and the clock gates are enabled,
 so that the scan clock and the reset pins control every scan register directly.
 
+Clock gating
+============
+
+The clock gates are integrated clock-gating cells behind the wrapper ``mhp_clock_gate``, all of them on
+``clk_core``.
+A gate latches its enable while the clock is low and passes the rising edge that ends a cycle in which
+the enable is high, so the registers behind it load at the same edge as registers on the ungated clock
+with that enable as their load condition.
+All gates follow the same rules:
+
+* The enable is the load condition of the registers behind the gate, and registers that load under one
+  condition share one gate. Where a gate serves registers that load in different cycles (``LATENCY``,
+  ``ERROR``, the latency count), its enable covers all of them and each register keeps its own
+  condition behind the gate.
+* The enable is ORed with the synchronized core reset, so the registers behind the gate take their
+  synchronous reset (section "Resets").
+* The test enable is ``test_mode``, which opens the gate in test mode, and every flop behind a gate is a
+  scan flop on a chain.
+
+Release 2.0 has the 193 gates of the first table, on the datapath's pipeline stages, queue entries and
+port registers.
+Release 2.1 adds the 30 gates of the second table to cut the workload power towards its goal of at most
+50 mW at TT, with the function, registers, outline and pins of release 2.0.
+Eight of them gate the RAM clock pins and 22 gate register banks that load rarely, 223 gates in all.
+
+.. list-table:: Clock gates of release 2.0
+   :header-rows: 1
+
+   * - module (instances)
+     - gate
+     - gates
+     - enable
+     - registers
+   * - ``mhp_lane`` (8)
+     - ``u_port_gate``
+     - 8
+     - ``hyp_take``
+     - hypothesis port register
+   * - ``mhp_lane`` (8)
+     - ``g_queue[0..3].u_queue_gate``
+     - 32
+     - ``queue_write`` at the slot
+     - hypothesis queue slot
+   * - ``mhp_lane`` (8)
+     - ``u_shadow_gate``
+     - 8
+     - ``par_load``
+     - shadow parameter set
+   * - ``mhp_lane`` (8)
+     - ``u_active_gate``
+     - 8
+     - ``active_load``
+     - active parameter set
+   * - ``mhp_lane`` (8)
+     - ``u_sample_gate``, ``u_product_gate``, ``u_scaled_gate``, ``u_weighted_gate``, ``u_result_gate``
+     - 40
+     - valid of the stage before (``issue_valid`` to ``weighted_valid``)
+     - lane stages 1 to 5
+   * - ``mhp_blend_slice`` (8)
+     - ``u_read_gate``
+     - 8
+     - ``pipe_valid`` of the read stage
+     - read term ``read_term``
+   * - ``mhp_blend_slice`` (8)
+     - ``u_sum_gate``, ``u_value_gate``, ``u_result_gate``
+     - 24
+     - ``pipe_valid`` of the stage
+     - ``blend_sum``, ``blend_value``, ``slice_result``
+   * - ``mhp_ibuf``
+     - ``u_write_hold_gate``
+     - 1
+     - ``write_valid``
+     - write data beside the RAMs
+   * - ``mhp_ibuf``
+     - ``u_capture_gate``
+     - 1
+     - ``read_return_valid``
+     - read capture beside the RAMs
+   * - ``mhp_out_fifo``
+     - ``g_entry[0..14].u_entry_gate``
+     - 15
+     - ``out_valid`` at the entry
+     - output queue entry
+   * - ``mhp_out_fifo``
+     - ``u_port_gate``
+     - 1
+     - ``port_load``
+     - ``pred_data`` port register
+   * - ``mhp_param_dist``
+     - ``u_trunk_gate``
+     - 1
+     - ``par_valid``
+     - distribution trunk
+   * - ``mhp_param_dist``
+     - ``g_group[0..3].u_group_gate``
+     - 4
+     - ``trunk_valid``
+     - lane-group register
+   * - ``mhp_param_solver``
+     - ``u_block_gate``
+     - 1
+     - ``block_valid``
+     - held block
+   * - ``mhp_param_solver``
+     - ``u_base_gate``
+     - 1
+     - ``second_list``
+     - offset numerator base
+   * - ``mhp_param_solver``
+     - ``u_op_gate``
+     - 1
+     - ``op_load``
+     - operands of one list
+   * - ``mhp_param_solver``
+     - ``u_m1_gate`` to ``u_m3_gate``, ``u_s1_gate`` to ``u_s4_gate``, ``u_o1_gate``
+     - 8
+     - valid of the stage before (``op_valid`` to ``s4_valid``)
+     - numerator, scale and offset stages
+   * - ``mhp_param_solver``
+     - ``g_out[0..1].u_out_gate``
+     - 2
+     - ``o1_valid`` of the list
+     - parameter set of the list
+   * - ``mhp_tpl_stats``
+     - ``u_ref_port_gate``, ``u_rec_port_gate``
+     - 2
+     - ``reftpl_ready_q``, ``rectpl_ready_q``
+     - template port registers
+   * - ``mhp_tpl_stats``
+     - ``u_ref_square_gate``, ``u_ref_square_sum_gate``, ``u_ref_accumulator_gate``
+     - 3
+     - ``ref_valid_q``, ``r1_valid``, ``r2_valid``
+     - reference squares, sums and accumulators
+   * - ``mhp_tpl_stats``
+     - ``u_d1_gate`` to ``u_d5_gate``
+     - 5
+     - ``d1_input_valid``, then the valid of the stage before
+     - denominator, normalization and reciprocal
+   * - ``mhp_tpl_stats``
+     - ``g_result[0..3].u_header_gate``
+     - 4
+     - ``r3_done`` at the entry
+     - reference result queue, sums of the entry
+   * - ``mhp_tpl_stats``
+     - ``g_result[0..3].g_list[0..1].u_fit_gate``
+     - 8
+     - ``d5_valid`` at the entry and list
+     - reference result queue, fit of the entry and list
+   * - ``mhp_tpl_stats``
+     - ``g_buffer[0..2].u_slot_gate``
+     - 3
+     - a shift into the slot or a queue word arriving at it
+     - template words read ahead
+   * - ``mhp_tpl_stats``
+     - ``u_cross_product_gate``, ``u_cross_pair_sum_gate``, ``u_cross_product_sum_gate``,
+       ``u_cross_accumulator_gate``
+     - 4
+     - ``rec_valid_q``, ``c1_valid``, ``pair_valid``, ``c2_valid``
+     - cross products, their sums and the cross accumulators
+
+.. list-table:: Clock gates added in release 2.1
+   :header-rows: 1
+
+   * - module (instances)
+     - gate
+     - gates
+     - enable
+     - registers
+   * - ``mhp_buf_ram`` (4)
+     - ``u_clock_gate``
+     - 4
+     - ``chip_enable``
+     - clock of the 256x128 RAM
+   * - ``mhp_tpl_ram`` (2)
+     - ``u_read_gate``
+     - 2
+     - ``read_enable``
+     - read clock of the 128x64 RAM
+   * - ``mhp_tpl_ram`` (2)
+     - ``u_write_gate``
+     - 2
+     - ``write_enable``
+     - write clock of the 128x64 RAM
+   * - ``mhp_tpl_queue`` (2)
+     - ``u_write_data_gate``
+     - 2
+     - ``push``
+     - ``write_data_q``
+   * - ``mhp_desc_fifo``
+     - ``g_entry[0..3].u_entry_gate``
+     - 4
+     - ``port_taken`` with the write pointer at the entry
+     - descriptor queue entry
+   * - ``mhp_desc_fifo``
+     - ``u_error_report_gate``
+     - 1
+     - ``port_taken``
+     - ``desc_error_code``, ``desc_error_tag``
+   * - ``mhp_sched``
+     - ``u_next_gate``
+     - 1
+     - ``sd_pop``
+     - ``next_*`` descriptor fields
+   * - ``mhp_sched``
+     - ``u_block_gate``
+     - 1
+     - ``block_load``
+     - ``block_*`` descriptor fields
+   * - ``mhp_param_dist``
+     - ``u_latency_gate``
+     - 1
+     - ``par_slot_take | latency_running | par_loaded``
+     - ``latency_count``, ``lat_cycles``
+   * - ``mhp_out_fifo``
+     - ``g_tag[0..7].u_tag_gate``
+     - 8
+     - ``tag_push`` at the slot
+     - block tag queue entry
+   * - ``mhp_regs``
+     - ``u_last_tag_gate``
+     - 1
+     - ``blk_done``
+     - ``LAST_TAG``
+   * - ``mhp_regs``
+     - ``u_latency_gate``
+     - 1
+     - ``lat_valid | clear_counts``
+     - ``LATENCY`` last and largest value
+   * - ``mhp_regs``
+     - ``u_error_gate``
+     - 1
+     - ``desc_error | clear_error``
+     - ``ERROR`` flag, code and tag
+   * - ``mhp_regs``
+     - ``u_scratch_gate``
+     - 1
+     - write of ``SCRATCH``
+     - ``SCRATCH``
+
+The register file's gates open with a register write, so after a core reset a register access can open
+a gate as a stream transfer can.
+
+RAM clock gates
+---------------
+
+A RAM acts at the edge after the one that loads its enable register, which is ``chip_enable`` for a
+buffer RAM and ``read_enable`` or ``write_enable`` for a template RAM (registers in ``mhp_tpl_queue``).
+Each RAM gate is therefore enabled by the registered enable pin that it serves, and not by the request
+term that loads that register, so the RAM sees an edge exactly in the cycles in which its enable is set.
+A gate enabled by the request term would pass the edge before the access and block the access itself.
+The RAM inputs also stay still between accesses, because the buffer RAM's address register loads only
+with an access, the template queue's write data register loads only with a push, and the template RAM
+addresses are the queue pointers, which step only after an access.
+
+Register bank gates
+-------------------
+
+The register banks were chosen by ``make bank-selection`` from the sign-off activity, the power at TT
+and the setup slack at SS of release 2.0 (run 09).
+A bank is one RTL register, and it is a candidate when it has at least 8 flops on an ungated clock and
+its D changes in under 10% of the workload's cycles.
+The selection gated 26 banks with 370 flops, which took 0.60 mW of register power in run 09.
+Three kinds of register are never gated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - left out in release 2.1
+     - reason
+   * - registers without a reset
+     - ``held_wdata``, ``held_rdata``, ``reg_wdata`` and ``fabric_rdata`` of the register bridge
+     - a gate opened by the reset would reload them while the other domain captures them
+   * - registers with no load condition
+     - port registers such as ``u_ahb.port_wdata``, pipeline stages that load in every cycle such as
+       ``u_blend.pipe_*``
+     - they load in every cycle, so a gate would save nothing
+   * - banks with under 60 ps of D slack at SS
+     - ``u_regs.blocks`` (56 ps), ``u_out_fifo.blk_done_tag`` (58 ps), the template queue counts (37 to
+       40 ps)
+     - the load condition needs about 50 ps of slack at SS to drive a gate
+
+The selection reads the D slack, which bounds the slack of the load condition from below, and its
+threshold of 60 ps keeps 10 ps in hand because a gate is clocked ahead of its bank.
+
+RAM power model
+---------------
+
+The kit's RAM Liberty charges every clock edge in full, whatever the enable, while a RAM in silicon
+draws much less on an edge with its enable low.
+The saving that the RAM clock gates show in this flow's power figures is therefore larger than a RAM in
+silicon would show, and the RAM part of every power figure of this macro is an estimate.
+
 Test
 ====
 
@@ -705,15 +998,22 @@ Up to release 1.2 the tree buffers were LVT.
 The SLVT buffers shorten the insertion delay, and with it the loss that the derates of a late launch and
 an early capture clock take from every path.
 They count toward the limit of 32% SLVT cells, and release 2.0 has 18.9% SLVT cells.
-The RAM clock pins are taken off the tree builder, which would give the RAMs a macro tree of their own,
-and each RAM gets a buffer beside its clock pins afterwards.
+The RAM clocks are taken off the tree builder, which would give the RAMs a macro tree of their own.
+From release 2.1 every RAM clock pin is driven by its own clock gate (section "Clock gating"), whose
+clock pin is taken off in the RAM's place, and the gate is placed beside the RAM clock pin.
 A RAM input needs about 50 ps of hold at every corner, while the RAM's input and read paths both have
-several hundred picoseconds of setup to spare, so each RAM is clocked about 40 ps ahead of the
-registers' mean arrival at FF.
-Its buffer is fed from a net higher up the tree through a tap buffer beside that net's driver, so that
-the trunk carries one more pin and not the wire down to the RAM.
-Both stages of each reset synchronizer are taken off the tree builder in the same way and tapped at the
-registers' mean arrival, with no lead.
+several hundred picoseconds of setup to spare, so each RAM clock pin, measured through its gate, is
+clocked about 40 ps ahead of the registers' mean arrival at FF.
+After the tree is built each RAM gate is changed to the SLVT ``ICGx4`` (flow setting ``ram_gate_cell``)
+and fed where the nearest leaf buffer is fed, in the place of the buffer that each RAM had beside its
+clock pins up to release 2.0.
+A gate of the smallest size behind such a buffer would put two stages and a slow edge between the tap
+and the RAM.
+The gate is then fed from a net higher up the tree through a tap buffer beside that net's driver, so
+that the trunk carries one more pin and not the wire down to the RAM, and the tree log lists each gated
+RAM clock pin with its arrival and its target.
+Both stages of each reset synchronizer are taken off the tree builder too, get one buffer beside them
+and are tapped at the registers' mean arrival, with no lead.
 The reset pin's input delay counts from that mean, so a synchronizer on a late leaf would need hold
 cells in shift mode, and these would lengthen its functional bound from the reset pin.
 Every port gets a buffer at the clock-tree stage.
@@ -798,3 +1098,12 @@ The pin-order file is final at the freeze.
      - the sign-off simulator forms a product with ``$realtime`` on whole nanoseconds, so the sweep
        started its trials at the wrong phase of ``clk_core`` at 769.23 ps (verification plan, section
        "Sign-off simulator and the write sweep")
+   * - ``33eda61``, ``6d5e3a3`` (release 2.1)
+     - A clock gate on each RAM clock pin (8) and on 26 register banks that load rarely (22 gates),
+       listed in section "Clock gating". The buffer RAM's address register loads only with an access,
+       and ``mhp_regs``, ``mhp_desc_fifo`` and ``mhp_sched`` take ``test_mode``. The function, the
+       register map, ``ID`` and the ports are unchanged.
+     - workload power: the power table of run 09 gives 70.1 mW at TT against the goal of release 2.1.
+       The RAM clock pins take 28.0 mW of it, because the RAM model charges every edge while each buffer
+       RAM is accessed in 32% of the cycles and each template RAM port in 2.5%, and 1,975 flops on
+       ungated clocks whose D changes in under 10% of the cycles take 3.3 mW

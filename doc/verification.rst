@@ -59,6 +59,31 @@ the reset reached the slave.
 The RTL holds assertions that each template accumulator adds its addend in one cycle and that no buffer
 RAM is read and written in one cycle.
 
+From release 2.1 each RAM wrapper also holds its clock gate to the RAM's enable, both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - module
+     - holds
+   * - ``edge_only_when_enabled``
+     - ``mhp_buf_ram``
+     - an edge reaches the RAM only at the end of a cycle in which ``chip_enable`` is set
+   * - ``edge_whenever_enabled``
+     - ``mhp_buf_ram``
+     - exactly one edge reaches the RAM at the end of every cycle in which ``chip_enable`` is set
+   * - ``read_edge_only_when_enabled``, ``read_edge_whenever_enabled``
+     - ``mhp_tpl_ram``
+     - the same for the read clock against ``read_enable``
+   * - ``write_edge_only_when_enabled``, ``write_edge_whenever_enabled``
+     - ``mhp_tpl_ram``
+     - the same for the write clock against ``write_enable``
+
+The edges at the RAM are counted between falling edges of ``clk`` and compared with the enable that the
+rising edge between them sampled.
+The assertions are off when that rising edge is in reset, in test mode and before the first reset.
+
 From release 1.2 every run checks in each cycle that ``desc_ready`` is low while ``CTRL.HALT`` and
 ``ERROR.DESC`` are both set, and the release runs check ``ID`` 0x4D485032.
 The bench sees only the ports, so it cannot tell the edge at which the core receives a write.
@@ -131,10 +156,15 @@ checkers bound into every clock gate of the core (``tb/reset_rules.sv``).
 The four-state reset simulation applies them without stream traffic, and ``make reset-sim`` also
 compiles them with the testbench in ``test=core_reset``, ``test=fabric_reset`` and ``test=reset_min``,
 from an unknown and from a random start, armed from the first reset on.
-In traffic a valid must stay low after a reset until a stream transfer enters the core, and a gate may
-open outside a reset only in a cycle whose enable it latched high.
+In traffic every gate enable but the input ports', most of them pipeline valids, must stay low after a
+core reset until a stream transfer enters the core or a register access is made on the AHB port, and a
+gate may open outside a reset only in a cycle whose enable it latched high.
+The register access ends that quiet run from release 2.1, because the register file's registers load
+through gates of their own.
 No rule fired in traffic on the RTL of release 1.1 or 1.2 (14 core and 70 fabric resets in traffic
 over the four runs), and the lane and blend faults of the own checks below fail the traffic runs too.
+On the RTL of release 2.1, with its 223 gates, no rule fires in the three reset runs, and the gate
+faults of the own checks below still fail ``make reset-sim``.
 A fault of the fabric domain is not seen by these rules, because every clock gate is in the core.
 
 Own checks
@@ -152,8 +182,8 @@ Own checks
      - a netlist with one chain's scan input crossed to another chain, and one with a spare flop
        clocked from ``clk_core``
    * - no control output unknown after each reset at its minimum length, four-state, from an unknown
-       start; every clock gate open in each cycle of the core reset, and after it, with no transfer,
-       closed with its enable low, except the gates of the input port registers
+       start; every clock gate open in each cycle of the core reset, and after it, with no transfer or
+       register access, closed with its enable low, except the gates of the input port registers
      - ``reset-sim`` (and the same rules in the three reset runs of the testbench, in traffic)
      - an AHB slave whose ``hreadyout`` register has no reset; lane stage valids that reset to 1 or lose
        their reset; a lane gate that is always open; a blend read gate that is closed in reset or opens in
@@ -179,6 +209,17 @@ Own checks
        layer and shapes
      - ``same-abstract``
      - a LEF with ``desc_ready`` moved 0.144 um along the north edge (fault ``moved_pin``)
+   * - workload power of a sign-off run by class, by unit and by clock gate (enable duty and passed
+       edges), with the total held to the run's report
+     - ``power-breakdown`` (tests in ``ci-pytest``)
+     - a power table with a cut line, a text field or a renamed column, a missing activity file or run
+       folder, a cut activity line, a register without activity, a RAM Liberty with no pin marked as a
+       clock, and a total that disagrees with the report
+   * - register banks that can take a clock gate, from a sign-off run's activity, power and SS slack,
+       with each bank left out and the reason (the verdicts are tested on one bank of each kind)
+     - ``bank-selection`` (tests in ``ci-pytest``)
+     - an unparsed activity or slack line, a register clock pin without activity, a register of the
+       power table missing from the netlist, a cell with no pin directions, and a missing power table
 
 Release 1.2's metal-only change had checks of its own, which are in the tree at commit ``ce10f4f``
 and run there when release 1.2 is rebuilt: the base of the change held to the final DEF of release 1.1
@@ -213,6 +254,12 @@ project.
 The testbench itself is shown to fail on a ``LATENCY`` count that starts nine cycles late, on lanes that
 load their shadow sets nine cycles late while ``LATENCY`` counts to the old load, and on a bridge read
 data register that loads in every cycle.
+From release 2.1 it also fails on a buffer RAM gate enabled by the request term that loads
+``chip_enable`` (fault ``buf_ram_gate_from_request``), which passes the edge before each access and
+blocks the access itself.
+The two faults on the latency count (``template_latency_long`` and ``lane_load_late``) were rewritten
+for release 2.1, in which ``latency_count`` and ``lat_cycles`` load through ``u_latency_gate`` of the
+parameter distribution, and the lane fault also delays that gate's enable.
 
 Mutants
 =======
