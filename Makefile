@@ -355,8 +355,8 @@ census:
 	    OUT_REPORT=$(BUILD_DIR)/census_$(notdir $(basename $(CENSUS_DB))).txt $(PNR) flow/census.tcl,census)
 	@cat $(BUILD_DIR)/census_$(notdir $(basename $(CENSUS_DB))).txt
 
-# release 2.0 keeps the outline, pins and pin layers of release 1.2
-ABSTRACT_REFERENCE := pins/release_1_2.abstract
+# release 2.1 keeps the outline, pins and pin layers of release 2.0, which kept those of release 1.2
+ABSTRACT_REFERENCE := pins/release_2_0.abstract
 same-abstract: $(BUILD_DIR)/$(DESIGN).lef
 	python3 scripts/abstract_pins.py --lef $< --check $(ABSTRACT_REFERENCE)
 

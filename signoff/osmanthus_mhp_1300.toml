@@ -1,5 +1,5 @@
-# Release 2.0: the 1.30 GHz speed grade, laid out anew with release 1.2's function, as a drop-in for
-# release 1.2 (same outline, pins and pin order).
+# Release 2.1: the 1.30 GHz speed grade with clock gates on the RAM clocks and on rarely loaded register
+# banks, laid out anew as a drop-in for release 2.0 (same function, outline, pins and pin order).
 include = ["signoff/osmanthus_mhp_1300.limits.toml", "signoff/osmanthus_mhp_common.toml"]
 design = "$description"
 
@@ -147,11 +147,11 @@ command = "rm -f build/osmanthus_mhp/views_read/spares && make build/osmanthus_m
 says = "VIEW FAIL spare listing lacks the netlist's spare spare_c000_xor0"
 needs = ["build/osmanthus_mhp/13_fill.odb", "build/osmanthus_mhp/13_fill.def", "build/osmanthus_mhp/osmanthus_mhp.v"]
 
-# a pin moved from where release 1.2 has it fails the abstract check
+# a pin moved from where release 2.0 has it fails the abstract check
 [[fault]]
 name = "moved_pin"
 build = "python3 tests/faults/move_pin.py build/osmanthus_mhp/osmanthus_mhp.lef"
-command = "python3 scripts/abstract_pins.py --lef build/osmanthus_mhp/osmanthus_mhp.lef --check pins/release_1_2.abstract"
+command = "python3 scripts/abstract_pins.py --lef build/osmanthus_mhp/osmanthus_mhp.lef --check pins/release_2_0.abstract"
 says = "ABSTRACT FAIL pin desc_ready"
 needs = ["build/osmanthus_mhp/osmanthus_mhp.lef"]
 
