@@ -146,8 +146,11 @@ module mhp_desc_fifo (
   assign td_lic = td_entry[10:9];
   assign td_advance = (td_pop & td_valid) | (td_present & ~td_lic_set);
 
+  // each entry is a register of its own behind its own gate, because an array written on several
+  // clocks reads as a memory with a write port on each
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic entry_clock;
+    logic        entry_clock;
+    logic [25:0] entry_q;
 
     mhp_clock_gate u_entry_gate (
       .clk      (clk),
@@ -159,11 +162,13 @@ module mhp_desc_fifo (
 
     always_ff @(posedge entry_clock) begin
       if (rst) begin
-        entry[index] <= 26'd0;
+        entry_q <= 26'd0;
       end else begin
-        entry[index] <= fixed_entry;
+        entry_q <= fixed_entry;
       end
     end
+
+    assign entry[index] = entry_q;
   end
 
   always_ff @(posedge clk) begin

@@ -154,7 +154,8 @@ module mhp_out_fifo #(
   end
 
   for (genvar slot = 0; slot < TAG_DEPTH; slot++) begin : g_tag
-    logic tag_clock;
+    logic       tag_clock;
+    logic [7:0] tag_q;
 
     mhp_clock_gate u_tag_gate (
       .clk      (clk),
@@ -166,11 +167,13 @@ module mhp_out_fifo #(
 
     always_ff @(posedge tag_clock) begin
       if (rst) begin
-        tag_entry[slot] <= 8'd0;
+        tag_q <= 8'd0;
       end else begin
-        tag_entry[slot] <= tag_value;
+        tag_q <= tag_value;
       end
     end
+
+    assign tag_entry[slot] = tag_q;
   end
 
   // completion, credits and idle
