@@ -18,19 +18,19 @@ osmanthus_mhp,wire_length_um,347025
 osmanthus_mhp_1300,bench_cycles,12301
 osmanthus_mhp_1300,bench_samples_per_cycle,7.992
 osmanthus_mhp_1300,bench_template_latency_max,17
-osmanthus_mhp_1300,cell_area_um2,7416.55
+osmanthus_mhp_1300,cell_area_um2,7346.58
 osmanthus_mhp_1300,core_area_um2,22375.6
 osmanthus_mhp_1300,die_area_um2,22535.8
 osmanthus_mhp_1300,excepted_endpoints,298
 osmanthus_mhp_1300,exceptions,14
-osmanthus_mhp_1300,hold_slack_ns,0.008268
+osmanthus_mhp_1300,hold_slack_ns,0.008236
 osmanthus_mhp_1300,max_delays_ns,0.76923
 osmanthus_mhp_1300,period_ns,0.76923
-osmanthus_mhp_1300,power_mw,70.0563
-osmanthus_mhp_1300,setup_slack_ns,0.021476
-osmanthus_mhp_1300,synth_cells,38202
-osmanthus_mhp_1300,timed_endpoints,41487
-osmanthus_mhp_1300,wire_length_um,353267
+osmanthus_mhp_1300,power_mw,45.7553
+osmanthus_mhp_1300,setup_slack_ns,0.030063
+osmanthus_mhp_1300,synth_cells,37630
+osmanthus_mhp_1300,timed_endpoints,41547
+osmanthus_mhp_1300,wire_length_um,356599
 osmanthus_mhp_eco,bench_cycles,12301
 osmanthus_mhp_eco,bench_samples_per_cycle,7.992
 osmanthus_mhp_eco,bench_template_latency_max,16
