@@ -212,22 +212,27 @@ Bench runs are named by their plusargs.
        off the tree builder, places the gate beside the RAM as an SLVT ``ICGx4`` and taps it so that the
        RAM clock pin, measured through the gate, is 40 ps ahead of the mean.
      - run 10: the tree log, which lists each gated RAM clock pin with its arrival and target, and
-       ``make hold-breakdown`` with no growth in hold cells on RAM inputs
+       ``make hold-breakdown``. The buffer RAMs' pins lie within 9 ps of their target, while the
+       template RAMs' pins lie 14 to 22 ps after it, as they did behind their buffers in release 2.0
+       (13 to 20 ps), and six hold buffers (0.3 um2) stand on RAM inputs, where run 09 had none
    * - P4
      - The +10 ps setup goal at SS of release 2.1 is closer than the 13 ps spread of the worst setup
        slack over three placement seeds in run 09, so one layout can meet or miss it by chance.
      - moderate
      - The new netlist is laid out at three placement seeds.
-     - run 10: the slack check at each seed, in the run record's seed table
+     - run 10: the slack check at each seed, in the run record's seed table (+30.1, +25.1 and
+       +25.1 ps at SS)
    * - P5
      - The new gates add their test enables to the ``test_mode`` tree, whose buffers were sized after a
        slew of 351 ps against 320 ps on routed wires (run 09).
      - moderate
      - The tree's slew is checked again on routed wires.
-     - run 10: the electrical check in shift mode
+     - run 10: the electrical check in shift mode, whose worst slew is 240 ps against 320 ps at a
+       test enable (``u_solver.u_m2_gate``)
    * - P6
      - The estimate of about 46 mW leaves out the new gates' own clock power and assumes the share of
        the register bank gates, so it cannot show that the 50 mW goal is met.
      - moderate
      - Both are measured on a trial layout before the goal is judged.
-     - run 10: the power check and ``make power-breakdown`` of the trial
+     - run 10: the power check and ``make power-breakdown`` of two trial layouts (47.4 mW with the RAM
+       gates, 46.4 mW with the bank gates too) and of the release (45.8 mW)

@@ -7,17 +7,18 @@ It abuts the motion-compensation and reconstruction partition on its north edge,
 stream port, and takes its AHB-Lite register port, scan, clocks and resets on its west edge.
 It is supplied through its M9 straps.
 
-Release 2.0 is the layout of run 09, the 1.30 GHz speed grade of the macro.
-It has the function and register map of release 1.2 and is laid out anew as a drop-in for it, with the
-outline, pins and pin order of release 1.2 (section "Release 2.0").
+Release 2.1 is the layout of run 10, the 1.30 GHz speed grade of the macro with its workload power cut
+by clock gating, as a drop-in for release 2.0 (section "Release 2.1").
+Release 2.0, the layout of run 09, has the function and register map of release 1.2 and was laid out
+anew as a drop-in for it, with the outline, pins and pin order of release 1.2 (section "Release 2.0").
 Releases 1.0 to 1.2 run at 1.188 GHz and are rebuilt from their commits.
 Release 1.0 is the layout of commit ``e049a86`` (rebuilt by ``f8c55a5`` and ``535e045``), release 1.1
 that of ``cdc5c9e`` (rebuilt by ``162f902``), which adds spare cells for metal-only changes, and release
 1.2, a metal-only change on release 1.1, that of ``ce10f4f``, which also rebuilds it.
-Every figure below is taken from run 09 unless a release is named.
+Every figure below is taken from run 10 unless a release is named.
 Power and IR drop rest on the RAMs' typical-only Liberty and their stated power, so they are estimates.
 
-.. list-table:: Release figures (run 09)
+.. list-table:: Release figures (run 10)
    :header-rows: 1
 
    * - figure
@@ -27,17 +28,19 @@ Power and IR drop rest on the RAMs' typical-only Liberty and their stated power,
    * - core
      - 0.216 um inside the west and east edges and 0.27 um inside the south and north edges
    * - placed cells, cell area
-     - 44,122 and 4,546 tap cells, 7,416.6 um2
+     - 43,348 and 4,546 tap cells, 7,346.6 um2
    * - SLVT cells
-     - 18.9% of the cells (limit 32%)
+     - 16.5% of the cells (limit 32%)
    * - spare cells
      - 89 clusters, 1,246 spares and 89 tie cells, 150.5 um2
    * - setup slack, functional mode
-     - +21.5 ps, +136.7 ps, +191.1 ps (SS, TT, FF)
+     - +30.1 ps, +144.3 ps, +196.6 ps (SS, TT, FF)
    * - hold slack, both modes
-     - +24.2 ps, +14.5 ps, +8.3 ps (SS, TT, FF)
+     - +21.4 ps (+15.7 ps in shift), +14.5 ps, +8.2 ps (SS, TT, FF)
    * - clock skew, registers on port paths
-     - 10.4 ps at SS (limit 38.5 ps)
+     - 23.6 ps at SS (limit 38.5 ps)
+   * - workload power at TT
+     - 45.8 mW (estimate), section "Release 2.1"
 
 Pins
 ====
@@ -89,7 +92,8 @@ The macro plans for at most 1.0% on each rail and leaves 1.0% to the chip grid (
 section "Power grid").
 The macro's share is measured with ideal supplies at its M9 pins, at the workload power with the RAM
 power of the release's clock on each RAM.
-The measured figures of releases 1.1 and 2.0 are given in section "Release 2.0".
+The measured figures of releases 1.1 and 2.0 are given in section "Release 2.0", and those of release 2.1
+in section "Release 2.1".
 
 Clocks
 ======
@@ -100,7 +104,7 @@ neighbor's 340 ps and 420 ps input budgets and 340 ps output budget are measured
 reaches the registers, that is from the pin arrival plus the insertion delay below.
 They assume that the registers on port paths lie within 30 ps of that mean at every corner.
 
-.. list-table:: Clock insertion delay, mean arrival at the port registers, from which the port budgets count (run 09)
+.. list-table:: Clock insertion delay, mean arrival at the port registers, from which the port budgets count (run 10)
    :header-rows: 1
 
    * - clock
@@ -112,15 +116,15 @@ They assume that the registers on port paths lie within 30 ps of that mean at ev
    * - ``clk_core``
      - 769.23 ps
      - 10 ns
-     - 225.0 ps
-     - 173.6 ps
-     - 146.3 ps
+     - 227.9 ps
+     - 175.8 ps
+     - 148.3 ps
    * - ``clk_fabric``
      - 2.5 ns
      - 10 ns
-     - 82.2 ps
-     - 60.9 ps
-     - 49.5 ps
+     - 79.8 ps
+     - 59.1 ps
+     - 47.9 ps
 
 These arrivals include a ``BUFx2`` driving the clock pin, as the constraints set it.
 Release 2.0 builds its trees of SLVT buffers where releases 1.0 to 1.2 used LVT, so its insertion delays
@@ -380,6 +384,78 @@ The checks to run again are equivalence of the changed netlist with the changed 
 every corner in both modes with the changed leaf nets, the scan shift simulation, and the test notes.
 A spare flip-flop is no scan flop, so the faults of the logic that only it observes are lost to test,
 and the test coverage is stated again for the changed layout.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with clock gates added for power, laid out anew with the same flow and plans
+as a drop-in for it.
+Each RAM clock passes a clock gate of its own that opens only in a cycle in which the RAM is accessed,
+and 26 register banks that load rarely take a gate on their load condition (the specification, section
+"Clock gating").
+The function, the register map and ``ID`` are release 2.0's.
+
+For the chip nothing changes at the pins.
+
+* The outline, the position and layer of every pin, the M9 supply straps and the pin-order file are
+  release 2.0's.
+  ``make same-abstract`` holds the abstract's size and every pin's direction, use, layer and shapes
+  against ``pins/release_2_0.abstract``, written by the same script from release 2.0's abstract, which
+  equals release 1.2's.
+* The port budgets, the timing exceptions and their reasons, and the clock uncertainties are release
+  2.0's, since the constraints are unchanged.
+  The clock insertion delays of section "Clocks" are run 10's and lie within 3 ps of release 2.0's.
+* The register map and ``ID`` are release 2.0's.
+
+The power that the chip must budget for falls as follows.
+The figures are estimates on the locked workload at TT, since the RAMs have typical-only Liberty and a
+stated power that the limits add to each RAM.
+The kit's RAM Liberty charges a clock edge in full with the enable low, so the saving on the RAM clock
+pins (27.9 mW to 4.9 mW) is larger than a RAM in silicon would show: a chip budget that takes its RAM
+power from the RAM maker's figures should not count this saving in full.
+
+.. list-table:: Workload power at TT and static IR drop (estimate)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (run 09)
+     - release 2.1 (run 10)
+   * - workload power at TT
+     - 70.1 mW
+     - 45.8 mW
+   * - stated RAM power, added to the six RAMs
+     - 18.6 mW
+     - 18.6 mW
+   * - RAM clock pins, data pins and leakage
+     - 29.0 mW
+     - 5.8 mW
+   * - registers
+     - 10.0 mW
+     - 9.4 mW
+   * - clock gates and clock tree
+     - 6.3 mW
+     - 5.8 mW
+   * - combinational logic
+     - 5.9 mW
+     - 5.9 mW
+   * - of which leakage, cells and RAMs
+     - 0.94 mW
+     - 0.93 mW
+   * - macro drop on VDD, planned at most 1.0%
+     - 0.945% (6.61 mV)
+     - 0.86% (6.03 mV)
+   * - macro drop on VSS, planned at most 1.0%
+     - 0.835% (5.84 mV)
+     - 0.90% (6.29 mV)
+
+The drop is set mostly by the RAMs' stated power, which is release 2.0's.
+The macro's worse rail drops 0.90% against release 2.0's 0.945%, and the macro draws less current, so a
+chip grid that holds its share of the 2% limit with release 2.0 holds it with release 2.1.
+
+``make views`` writes every view of release 2.1 from its own final database and reads each back: the GDS,
+the LEF, the netlist, the Liberty and SPEF views at SS, TT and FF, the SDC of each mode and corner with
+its port budgets, and the scan and spare listings.
+The LEF's pins, layers and size are release 2.0's, and the other views are new with the new layout.
 
 Release 2.0
 ===========

@@ -9,8 +9,9 @@ two extra hypotheses over an intermediate buffer, and sends 10-bit prediction sa
 reconstruction partition.
 The block is one flat ASAP7 hard macro, top module ``osmanthus_mhp``, clocked by ``clk_core`` at
 1.30 GHz (769.23 ps) and by ``clk_fabric`` at 400 MHz for its AHB-Lite register port.
-This is release 2.0, the faster speed grade, laid out anew with the function of release 1.2 as a drop-in
-for it.
+This is release 2.1, the faster speed grade with clock gates on its RAM clocks and on rarely loaded
+register banks for power, a drop-in for release 2.0, which laid the grade out anew with the function of
+release 1.2.
 Releases 1.0 to 1.2 run ``clk_core`` at 1.188 GHz (841.75 ps).
 
 The ports, registers and the outcome of colliding requests are given in the interface description.
@@ -997,7 +998,7 @@ estimated on M5.
 Up to release 1.2 the tree buffers were LVT.
 The SLVT buffers shorten the insertion delay, and with it the loss that the derates of a late launch and
 an early capture clock take from every path.
-They count toward the limit of 32% SLVT cells, and release 2.0 has 18.9% SLVT cells.
+They count toward the limit of 32% SLVT cells, and release 2.0 has 18.9% SLVT cells and release 2.1 16.5%.
 The RAM clocks are taken off the tree builder, which would give the RAMs a macro tree of their own.
 From release 2.1 every RAM clock pin is driven by its own clock gate (section "Clock gating"), whose
 clock pin is taken off in the RAM's place, and the gate is placed beside the RAM clock pin.
@@ -1012,6 +1013,9 @@ and the RAM.
 The gate is then fed from a net higher up the tree through a tap buffer beside that net's driver, so
 that the trunk carries one more pin and not the wire down to the RAM, and the tree log lists each gated
 RAM clock pin with its arrival and its target.
+The template RAMs lie farthest from the trunk, so no tap reaches their target: their clock pins are 14 to
+22 ps late in release 2.1 and were 13 to 20 ps late behind their buffers in release 2.0, and hold repair
+adds six buffers on RAM inputs in release 2.1 where release 2.0 needed none.
 Both stages of each reset synchronizer are taken off the tree builder too, get one buffer beside them
 and are tapped at the registers' mean arrival, with no lead.
 The reset pin's input delay counts from that mean, so a synchronizer on a late leaf would need hold
@@ -1107,3 +1111,10 @@ The pin-order file is final at the freeze.
        The RAM clock pins take 28.0 mW of it, because the RAM model charges every edge while each buffer
        RAM is accessed in 32% of the cycles and each template RAM port in 2.5%, and 1,975 flops on
        ungated clocks whose D changes in under 10% of the cycles take 3.3 mW
+   * - ``fa6f968``, ``3367759`` (release 2.1)
+     - The last-tag and scratch registers load at every edge that their gates pass. Each descriptor
+       entry and block tag is a register of its own inside its generate block, read through the array.
+       No function changes.
+     - the gate's enable is the whole load condition, so the hold mux behind it was redundant, and an
+       array written on several gated clocks reads in sign-off's RTL reading as a memory with a write
+       port on each clock, which that reading cannot map

@@ -273,6 +273,9 @@ twelve runs and catches 29 of the 30 drawn mutants and 17 of the 20 drawn in con
 is 100% of lines (1,034) and 99.4% of branches (330 of 332; not the AHB slave waiting in ``WAIT_BRIDGE``
 with the bridge's acknowledge still high at ``rtl/mhp_ahb_slave.sv`` line 92, nor the latency clear with a report in its cycle at
 ``rtl/mhp_regs.sv`` line 119, which ``make regs-edge`` runs); the four survivors are of the kinds below.
+On the gated RTL of release 2.1 (run 10, commit ``3367759``) it gives the same 29 of 30 and 17 of 20 with
+the same four survivors, and coverage is 100% of lines (1,079) and 99.4% of branches (339 of 341, the
+same two, the latency clear now at line 139).
 The check judges a mutant by the runs of the testbench, which sees only the ports.
 The bridge's read data register, which loaded in every cycle of a handshake, is now caught in every run
 by the check on ``ahb_hrdata``.

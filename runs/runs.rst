@@ -143,6 +143,43 @@ Slack is at the slow corner in ps; hold is at the fast corner once a clock tree 
      - 0
      - 0
      - 13,596
+   * - 10a
+     - 33eda61
+     - 1.30 GHz, RAM clock gates; GDS, trial groups (power 47.4 mW)
+     - +18.9
+     - 0
+     - +8.2
+     - 0
+     - not judged
+     - not measured
+   * - 10b
+     - 6d5e3a3
+     - 1.30 GHz, RAM and bank clock gates; GDS, trial groups (power 46.4 mW)
+     - +20.5
+     - 0
+     - +7.9
+     - 0
+     - not judged
+     - not measured
+   * - 10c
+     - 673e73f
+     - 1.30 GHz; GDS, sign-off stopped at an ERROR of the rtl check (gated arrays read as a memory);
+       seeds 2 and 3 at +26.7 and +9.6
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - not measured
+   * - 10
+     - 3367759, recorded at 46c31c6
+     - 1.30 GHz, release 2.1, GDS, sign-off PASS (power 45.8 mW); seeds 2 and 3 at +25.1 and +25.1
+     - +30.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 13,526
 
 Releases
 ========
