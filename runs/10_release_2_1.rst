@@ -97,6 +97,38 @@ Figures are in mW with the cell count in parentheses, from each run's sign-off p
 ``signoff run --only power,ir,slack,electrical,clocks,goals`` on their own layouts).
 They are estimates, since the RAMs have typical-only Liberty and the stated power.
 
+.. list-table:: Workload power at TT by unit, in mW (``make power-breakdown``)
+   :header-rows: 1
+
+   * - unit
+     - run 09
+     - run 10
+   * - intermediate buffer (``u_ibuf``, four RAMs with their stated power)
+     - 30.763
+     - 21.169
+   * - statistics unit (``u_stats``, two template RAMs with their stated power)
+     - 18.036
+     - 4.319
+   * - clock tree buffers
+     - 5.994
+     - 5.476
+   * - logic without hierarchy (synthesis, repair, hold and port buffers)
+     - 5.991
+     - 6.005
+   * - blend (``u_blend``)
+     - 1.643
+     - 1.643
+   * - eight lanes
+     - 5.840
+     - 5.825
+   * - output queue, descriptor queue, scheduler, register file, bridge, AHB slave, solver, distributor,
+       reset synchronizers
+     - 1.788
+     - 1.317
+
+The RAM clock gates pass 32.4% of the edges at each buffer RAM and 2.7% at each template RAM port, the
+share of cycles in which that RAM or port is accessed.
+
 Attempts
 ========
 

@@ -5,11 +5,12 @@ For each block it fits a local illumination compensation model per reference lis
 templates, applies it to the L0 and L1 prediction samples, forms the weighted bi-prediction, blends up to
 two extra hypotheses over an intermediate buffer and sends 10-bit predictions, eight samples per cycle.
 It is one flat ASAP7 hard macro, `osmanthus_mhp`, with six RAM macros.
-Release 2.0 clocks it at 1.30 GHz; releases 1.0 to 1.2 ran at 1.188 GHz.
+Releases 2.0 and 2.1 clock it at 1.30 GHz, and release 2.1 cuts its workload power by clock gating;
+releases 1.0 to 1.2 ran at 1.188 GHz.
 
 ![floorplan of the routed layout: lane cells by colour, control cells grey, RAMs dark, spare clusters magenta, pin fields black](doc/layout.png)
 
-The picture is the routed layout of run 09 (release 2.0), drawn by `make picture`: the cells of lanes 0
+The picture is the routed layout of run 10 (release 2.1), drawn by `make picture`: the cells of lanes 0
 to 7 from west to east in their own colours, the control field's cells grey, the six RAMs dark, the 89
 spare-cell clusters magenta (drawn taller than their row), and the pin fields on the north edge
 (streams, in the neighbor's order) and the west edge (register port, scan, clocks and resets) black.
@@ -31,10 +32,20 @@ changed; every other item is that release's own.
 | 1.1 | 07 ([record](runs/07_release_1_1.rst)) | `cdc5c9e` | `162f902` | SIGNOFF PASS, with the release bars |
 | 1.2 | 08 ([record](runs/08_release_1_2.rst)) | `ce10f4f`, a change in metal on the layout of 1.1 | `ce10f4f` | SIGNOFF PASS, with the release bars |
 | 2.0 | 09 ([record](runs/09_release_2_0.rst)) | `5b0831e`; testbench's phase read `a7f13d7` | `63e52b8`; `dc4a35a` rebuilt the layout before the testbench change (SIGNOFF OPEN) | SIGNOFF PASS, with the release bars |
+| 2.1 | 10 ([record](runs/10_release_2_1.rst)) | `3367759` | RELEASE_REBUILD | RELEASE_VERDICT |
 
-**Release 2.0** is the current release: the 1.30 GHz grade (769.23 ps), laid out anew with release 1.2's
+**Release 2.1** is the current release: release 2.0 with clock gates on each RAM clock (enabled by the
+RAM's own registered enable pin, so that a RAM sees an edge only on an access) and on 26 register banks
+that load rarely, laid out anew with the same flow and plans as a drop-in for release 2.0, with its
+function, register map, outline, pins and pin order (`make same-abstract` holds the abstract to
+`pins/release_2_0.abstract`).
+Its workload power at TT is 45.8 mW, against 70.1 mW for release 2.0 and the goal of 50 mW.
+The kit's RAM Liberty charges a clock edge in full with the enable low, so the saving on the RAM clocks
+(27.9 mW to 4.9 mW) is larger than a RAM in silicon would show.
+
+**Release 2.0** is the 1.30 GHz grade (769.23 ps), laid out anew with release 1.2's
 function and register map (`ID` 0x4D485032) as a drop-in for release 1.2, with its outline, pins and
-pin order (`make same-abstract` holds the abstract to `pins/release_1_2.abstract`).
+pin order.
 The halt of release 1.2 is ordinary RTL now; the blend forms its read term a stage earlier, the
 statistics unit adds its cross products over two stages (template latency 17 cycles), the clock trees
 are SLVT, and the reset synchronizers are clocked at the registers' mean arrival.
@@ -42,110 +53,96 @@ It is signed off by `signoff/osmanthus_mhp_1300.toml` on the grade's locked limi
 
 ## Targets
 
-Every figure comes from run 09 (release 2.0, layout of commit `5b0831e`; testbench, coverage and mutant rows from its sign-off run at `a7f13d7`), measured by the `signoff`
-command unless the last column names one of the project's own checks; release 1.2's figures stand in
-[runs/09_release_2_0.rst](runs/09_release_2_0.rst) beside them.
+Every figure comes from run 10 (release 2.1, layout of commit `3367759`, sign-off run recorded at
+`46c31c6`), measured by the `signoff` command unless the last column names one of the project's own
+checks; release 2.0's figures stand in [runs/10_release_2_1.rst](runs/10_release_2_1.rst) beside them.
 Figures that rest on the RAMs' typical-only Liberty and their stated power (timing through the RAMs,
 power and IR drop) are estimates.
 
-| target | limit | measured, run 09 | source |
+| target | limit | measured, run 10 | source |
 |---|---|---|---|
-| clk_core setup, func | 769.23 ps at SS, TT, FF with 5% OCV and 25 ps uncertainty | +21.5 ps SS, +137 TT, +191 FF; +24.5 and +34.6 ps at SS with placement seeds 2 and 3 | slack |
-| clk_core setup, shift | 10 ns | +612 ps SS | slack |
-| hold, both modes | met at SS, TT, FF; release 1.2's +6.1 ps at FF as a goal | +24.2 ps SS, +14.5 TT, +8.3 FF | slack, goal |
-| port skew | 5% of the period | 10.4 ps at SS (limit 38.5) | clocks |
-| port budgets of the hand-off SDC | each corner's reference as sign-off resolves it, within 1 ps | within 0.09 ps at every corner and mode | `make views-budgets` |
+| workload power | at most 50 mW at TT, as a goal | 45.8 mW, 24.4 mW of it in the RAMs (18.6 mW stated), 5.9 mW in the clock tree, 0.93 mW leakage (estimate) | power, goal, `make power-breakdown` |
+| clk_core setup, func | 769.23 ps at SS, TT, FF with 5% OCV and 25 ps uncertainty; at least +10 ps at SS as a goal | +30.1 ps SS, +144 TT, +197 FF; +25.1 and +25.1 ps at SS with placement seeds 2 and 3 | slack, goal |
+| clk_core setup, shift | 10 ns | +600 ps SS | slack |
+| hold, both modes | met at SS, TT, FF; +6.1 ps at FF as a goal | +21.4 ps SS (+15.7 in shift), +14.5 TT, +8.2 FF | slack, goal |
+| port skew | 5% of the period | 23.6 ps at SS (limit 38.5) | clocks |
+| port budgets of the hand-off SDC | each corner's reference as sign-off resolves it, within 1 ps | within 0.05 ps at every corner and mode | `make views-budgets` |
 | throughput | at least 7.76 samples per cycle | 7.992 | bench, goal |
 | template latency | at most 24 cycles | 17, measured at the ports and in `LATENCY` | bench, `make targets` |
 | accumulator feedback | one cycle | met: assertion on every run, no multicycle exception | bench, slack |
 | lanes | 6 to 8 | 8 | |
-| SLVT share | at most 32% of cells | 18.9% | `make targets` |
-| outline | about 2:1, long edge north, 54% at the floorplan | 211.842 x 106.380 um, release 1.2's; 54.48% at the start | goal, `make targets` |
-| drop-in abstract | release 1.2's size, pins, layers and pin order | equal | `make same-abstract`, `make final-floorplan` |
-| placed cells | about 49,000 planned | 44,122 (7,416.6 um2), and 4,546 tap cells | placement, `make hold-breakdown` |
+| SLVT share | at most 32% of cells | 16.5% | `make targets` |
+| outline | about 2:1, long edge north, 54% at the floorplan | 211.842 x 106.380 um, release 2.0's; 54.24% at the start | goal, `make targets` |
+| drop-in abstract | release 2.0's size, pins, layers and pin order | equal | `make same-abstract`, `make final-floorplan` |
+| placed cells | about 49,000 planned | 43,348 (7,346.6 um2), and 4,546 tap cells | placement, `make hold-breakdown` |
 | spare cells | every register within 15 um of a cluster, 1.5% to 3% of the logic cell area | 89 clusters, farthest register 13.85 um, 150.5 um2 (2.2%) | `make final-floorplan` |
 | signal layers | M1 to M7, supplies to M9 | M2 to M7 used, supplies on M1 to M9 | routing, `make final-floorplan` |
-| static IR drop | 2% per rail; the macro's own share 1.0% as a goal | 0.945% VDD, 0.835% VSS (estimate) | ir, goal |
+| static IR drop | 2% per rail; the macro's own share 1.0% as a goal | 0.86% VDD, 0.90% VSS (estimate) | ir, goal |
 | every shape inside the die | DEF, GDS and LEF | 0 shapes outside | `make final-floorplan`, `make views` |
 | slice placement | in its lane column, within 2 um of its site | 5,616 registers, all at 0.00 um | `make final-floorplan` |
 | scan | 16 + 1 chains, full scan | 17 chains of 609 to 610 and 120 flops flushed | `make scan-sim` |
 | DRC, LVS, router markers | none beyond a stock block | 0 | drc, lvs, routing |
 | testbench | every run passes | 12 of 12 on the RTL; 12 of 12 on the synthesized and the final netlist, each from three random starts and from all ones | bench, gatesim |
-| coverage | 90% of lines and branches | 100% lines (1,034), 99.4% branches (330 of 332), on all twelve runs | coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control, on all twelve runs; the four survivors are listed | mutants |
+| coverage | 90% of lines and branches | 100% lines (1,079), 99.4% branches (339 of 341), on all twelve runs | coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control; the four survivors of release 2.0 are listed | mutants |
 | every field of a register write at the edge of the write | the interface description | met on the register file alone | `make regs-edge` |
-| workload power | | 70.1 mW at TT, 47.6 mW of it in the RAMs, 6.3 mW in the clock tree, 0.94 mW leakage (estimate) | power |
+| clock gates | every gate open in reset, closed with nothing to load | 223 gates watched in the four-state reset runs, no fault | `make reset-sim` |
 
-The placed cells are made up as follows (`make hold-breakdown`, run 09).
+The placed cells are made up as follows (`make hold-breakdown`, run 10).
 
 | cells | count | area um2 |
 |---|---|---|
-| logic (synthesis gives 38,202) | 38,218 | 6,766.8 |
+| logic (synthesis gives 37,630) | 37,882 | 6,720.1 |
 | spare cells, 89 clusters of 14 | 1,246 | 146.6 |
 | tie cells of the spare clusters | 89 | 3.9 |
-| hold buffers | 1,166 | 85.9 |
-| repair buffers | 2,013 | 168.0 |
-| port buffers | 630 | 45.9 |
-| clock-tree buffers (SLVT) | 760 | 199.5 |
-| placed cells, the sign-off count | 44,122 | 7,416.6 |
+| hold buffers | 1,027 | 80.1 |
+| repair buffers | 1,717 | 152.7 |
+| port buffers | 636 | 46.1 |
+| clock-tree buffers (SLVT) | 751 | 197.1 |
+| placed cells, the sign-off count | 43,348 | 7,346.6 |
 | tap cells, outside that count | 4,546 | 132.6 |
 
 ## Status
 
-**Release 2.0 is signed off.** The layout is run 09's (commit `5b0831e`), unchanged; the testbench
-differs from release 1.2's only in how its register-write sweep reads the clock phase (commit
-`a7f13d7`).
-A `make signoff` with `SIGNOFF_ARGS=--release` from a clean clone of `63e52b8`, with an empty HOME and
-the locked files beside it, rebuilt every stage from synthesis, gave a final DEF identical to run 09's,
-the figures above (record 18 of 18) and SIGNOFF PASS with the release bars (30 passed; frozen, antenna,
-rebuilt and levels not applicable), and every own check passed.
-The whole run without the release bars gave SIGNOFF PASS too (commit `a7f13d7`).
+**Release 2.1 is signed off.** RELEASE_STATUS_LINE
+The whole run of run 10 (`make signoff` with `--record`, layout of `3367759`) gave SIGNOFF PASS
+(29 passed, faults 22 of 22) and every own check passed.
 No pending row is left.
 
-The sign-off command's simulator (Verilator 5.046) forms a product that has `$realtime` as an operand on
-the whole nanoseconds (`$realtime * 1000.0` at 2777.87 ns gives 2777000.0), while it keeps the fraction
-where the time is printed, assigned to a real or added to one; release 1.2's testbench took its phase
-from such a product, so at 769.23 ps its sweep counted the write a core cycle late in that simulator.
-The testbench now reads the time into a real before it scales it, as
-[doc/verification.rst](doc/verification.rst), section "Sign-off simulator and the write sweep", shows
-with the probe module, the diff and the fault that puts the old product back.
-
 Closed:
-- 1.30 GHz met at SS under the locked 25 ps uncertainty at three placement seeds (+21.5, +24.5,
-  +34.6 ps), with the census by class before and after and each attempt in the run record;
-- release 1.2's function as ordinary RTL, with two timing changes of the RTL (the blend's read term a
-  stage earlier, the statistics unit's cross products over two stages), SLVT clock trees and the reset
-  synchronizers clocked at the registers' mean arrival;
-- the testbench on the RTL and on both netlists, coverage and mutants in the sign-off command, on all
-  twelve runs;
-- the drop-in abstract: release 1.2's outline, pins, layers and pin order, held by `make same-abstract`;
-- design for test and the block's plans: 17 chains flushed, clock gating, slice placement, the spare
-  clusters placed again for the new netlist;
-- release 1.2's hold and drop margins as goals of the grade (hold +8.3 ps at FF, drop 0.945% and
-  0.835%);
+- workload power at TT: 45.8 mW against the 50 mW goal (70.1 mW in release 2.0), with the breakdown by
+  class, unit and clock gate before and after (`make power-breakdown`) and each attempt in the run record;
+- the RAM clock gates, each enabled by the registered enable pin that it serves, with assertions both
+  ways in each RAM wrapper and a fault (the gate enabled by the request term) that fails the testbench;
+- the register bank gates picked by `make bank-selection` from run 09's activity, power and slack, with
+  every bank left out and its reason; registers without reset and with no load condition stay ungated;
+- setup at SS of at least +10 ps at three placement seeds (+30.1, +25.1, +25.1 ps), hold at FF +8.2 ps
+  against +6.1 ps in both modes, drop 0.86% and 0.90% against 1.0%, SLVT 16.5%;
+- the drop-in abstract: release 2.0's outline, pins, layers and pin order, held by `make same-abstract`;
+- design for test and the block's plans: 17 chains flushed with every gated flop on them, slice
+  placement, spare clusters, the `test_mode` tree's slew on routed wires (240 ps against 320 ps);
 - the hand-off views, each read back by `make views` ([doc/integration.rst](doc/integration.rst),
-  section "Release 2.0");
-- the specification, interface, review table (rows G1 to G5) and verification plan.
-
-The stand-ins of the earlier sign-off simulator rows left with them: `make gate-bench` (the
-testbench's `test=malformed` on both netlists) and `make coverage-standin` (coverage and mutants on
-the other eleven runs), since the sign-off command now runs those items in full.
-`make bench` stays as a development run in the project's simulator build, outside the own checks.
-`make regs-edge` is a new own check.
+  section "Release 2.1");
+- the specification's section "Clock gating", the review table (rows P1 to P6) and the verification
+  plan.
 
 Open:
+- the kit's RAM Liberty charges a clock edge in full with the enable low, so the 23 mW saved on the RAM
+  clocks is larger than a RAM in silicon would show, and the power figures are estimates;
+- the template RAMs' clock pins stay 14 to 22 ps short of their 40 ps lead, as in release 2.0, and six
+  hold buffers now stand on RAM inputs where release 2.0 had none;
+- the clock tree's size follows the placement (747 to 976 buffers over this release's layouts), which
+  moves the power by up to 1 mW;
 - four mutant survivors that no test at the ports can see, of the kinds that the four-state reset run
   catches, listed in [doc/verification.rst](doc/verification.rst);
 - the top-level testbench cannot tell the edge at which the core receives a write: it passes a
   `CTRL.CLEAR` that takes effect a cycle late, which only `make regs-edge` catches on the register file
   alone, and a crossing that starts an access only at every other core edge, which the interface
   description allows;
-- DRC is judged on the windows that the sign-off command draws (49 of 242), and the RAMs are black boxes
-  for DRC and LVS;
-- power and drop are estimates, and the SPEFs are identical at every corner;
-- 794 hold buffers remain at the port registers, set by the 0 ps minimum input delay of the limits;
-- the worst setup slack moves by 13 ps over three placement seeds, and the release layout (seed 1) is
-  the worst of them.
+- DRC is judged on the windows that the sign-off command draws, and the RAMs are black boxes for DRC and
+  LVS;
+- the SPEFs are identical at every corner;
+- 659 hold buffers remain at the port registers, set by the 0 ps minimum input delay of the limits.
 
 ## Use
 
@@ -155,13 +152,15 @@ register file's own bench, the flow through detailed placement with its checks, 
 sign-off on the placed DEF, the floorplan check, the scan shift and four-state reset simulations and the
 target check.
 
-`make signoff` builds release 2.0 from a clean checkout to the GDS and the hand-off views, and runs the
+`make signoff` builds release 2.1 from a clean checkout to the GDS and the hand-off views, and runs the
 sign-off command and the project's own checks; `SIGNOFF_ARGS=--release` adds the release bars.
 `make flow` stops after detailed placement, `make views` builds the hand-off views and reads each one
 back, `make bench` runs the testbench in the project's simulator build, `make regs-edge` runs the
 register file's own bench, `make realtime-probe` prints the `$realtime` probe in both simulators,
 `make census` sorts the setup endpoints of a stage's database by class of logic, `make hold-breakdown`
-counts the hold buffers by endpoint class and the placed cells by origin, `make path-trace` takes the
+counts the hold buffers by endpoint class and the placed cells by origin, `make power-breakdown` splits
+a sign-off run's workload power by class, unit and clock gate, `make bank-selection` lists the register
+banks that can take a clock gate, `make path-trace` takes the
 worst setup paths apart, and `make picture` draws the picture above.
 `PLACE_SEED` sets the placement seed, and `THREADS` must stay at 4 for a layout to repeat exactly.
 
@@ -174,7 +173,7 @@ The synthesis, layout, simulation and equivalence tools and the step that each r
 
 - [doc/spec.rst](doc/spec.rst): the specification, with the floorplan, spare cells, clocking and RTL freeze
 - [doc/interface.rst](doc/interface.rst): ports, registers and the outcome of colliding requests
-- [doc/integration.rst](doc/integration.rst): release 2.0 for chip integration: pins, power, clocks,
+- [doc/integration.rst](doc/integration.rst): release 2.1 for chip integration: pins, power, clocks,
   resets, scan, timing exceptions, the hand-off views and the spare cells
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan
 - [doc/verification.rst](doc/verification.rst): testbench runs, own checks and mutants
