@@ -7,6 +7,11 @@ Stage reached: synthesis to GDS, the hand-off views with their read-back, and th
 ``signoff/osmanthus_mhp_1300.toml`` with the project's own checks.
 The verdict was SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and record not applicable,
 the record being written), with faults 22 of 22, and every own check passed.
+A ``make signoff`` with ``--release`` from a clean clone of ``46c31c6``, with an empty HOME, rebuilt every
+stage from synthesis, gave a final DEF identical to this run's (SHA-256 ``a9fb7d4e...``), record 18 of 18
+and SIGNOFF PASS with the release bars (30 passed), and every own check passed.
+``make ci`` through ``.ci/run`` passed 10 of 10 in a fresh clone of ``46c31c6`` with an empty HOME and a
+bare environment in 4 minutes.
 
 Release 2.1 is release 2.0 with its workload power cut, as a drop-in for it: the same function, register
 map, ``ID``, outline, pins and pin order, ``clk_core`` at 769.23 ps and the grade's locked limits, which

@@ -216,3 +216,8 @@ To build a release again, check out the second commit and run ``make signoff``.
      - ``5b0831e``; testbench's phase read ``a7f13d7``
      - ``63e52b8`` (``dc4a35a`` before the testbench change, SIGNOFF OPEN on four simulator rows)
      - SIGNOFF PASS, with the release bars
+   * - 2.1
+     - 10 (`record <10_release_2_1.rst>`__)
+     - ``3367759``
+     - ``46c31c6``
+     - SIGNOFF PASS, with the release bars

@@ -32,7 +32,7 @@ changed; every other item is that release's own.
 | 1.1 | 07 ([record](runs/07_release_1_1.rst)) | `cdc5c9e` | `162f902` | SIGNOFF PASS, with the release bars |
 | 1.2 | 08 ([record](runs/08_release_1_2.rst)) | `ce10f4f`, a change in metal on the layout of 1.1 | `ce10f4f` | SIGNOFF PASS, with the release bars |
 | 2.0 | 09 ([record](runs/09_release_2_0.rst)) | `5b0831e`; testbench's phase read `a7f13d7` | `63e52b8`; `dc4a35a` rebuilt the layout before the testbench change (SIGNOFF OPEN) | SIGNOFF PASS, with the release bars |
-| 2.1 | 10 ([record](runs/10_release_2_1.rst)) | `3367759` | RELEASE_REBUILD | RELEASE_VERDICT |
+| 2.1 | 10 ([record](runs/10_release_2_1.rst)) | `3367759` | `46c31c6` | SIGNOFF PASS, with the release bars |
 
 **Release 2.1** is the current release: release 2.0 with clock gates on each RAM clock (enabled by the
 RAM's own registered enable pin, so that a RAM sees an edge only on an access) and on 26 register banks
@@ -104,7 +104,11 @@ The placed cells are made up as follows (`make hold-breakdown`, run 10).
 
 ## Status
 
-**Release 2.1 is signed off.** RELEASE_STATUS_LINE
+**Release 2.1 is signed off.** A `make signoff` with `SIGNOFF_ARGS=--release` from a clean clone of
+`46c31c6`, with an empty HOME and the locked files beside it, rebuilt every stage from synthesis, gave a
+final DEF identical to run 10's (SHA-256 `a9fb7d4e...`), the figures above (record 18 of 18) and
+SIGNOFF PASS with the release bars (30 passed; frozen, antenna, rebuilt and levels not applicable), and
+every own check passed.
 The whole run of run 10 (`make signoff` with `--record`, layout of `3367759`) gave SIGNOFF PASS
 (29 passed, faults 22 of 22) and every own check passed.
 No pending row is left.
