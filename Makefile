@@ -7,14 +7,28 @@ PLACE_SEED ?= 1
 NETLIST := $(BUILD_DIR)/1_synth.v
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN)_1300.toml
+
+# Sign-off levels on the one build: the chip's clock, and the faster speed grade. Each level's
+# configuration gives its constraints clk_core's period, and its views are named by that clock.
+LEVELS := $(DESIGN) $(DESIGN)_1300
+LEVEL ?= $(DESIGN)
+VIEW_CLOCK_$(DESIGN) := 1188mhz
+VIEW_CLOCK_$(DESIGN)_1300 := 1300mhz
+VIEW_CLOCKS := $(foreach level,$(LEVELS),$(VIEW_CLOCK_$(level)))
+level_period = $(shell python3 scripts/levels.py period signoff/$(1).toml)
+level_description = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(1).toml", "rb"))["vars"]["description"])')
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+
+# Release 2.1's layout was synthesized and laid out with clk_core at the grade's period, and the flow
+# keeps that period, so that a clean build makes the same layout for both levels.
+CLK_CORE_PERIOD_PS := 769.23
 LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 
 include tools/tools.mk
 include tools/checks.mk
 
-export DESIGN BUILD_DIR FLOW_HOME PLATFORM_DIR THREADS PLACE_SEED NETLIST SDC_FUNC SDC_SHIFT
+export DESIGN BUILD_DIR FLOW_HOME PLATFORM_DIR THREADS PLACE_SEED NETLIST SDC_FUNC SDC_SHIFT CLK_CORE_PERIOD_PS
 
 .DELETE_ON_ERROR:
 .PHONY: all tool-versions synth floorplan pdn scan slice gpl stitch dpl flow flow-check placed-views \
@@ -27,7 +41,6 @@ design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")
 RTL_FILES := $(call design_list,d["files"])
 BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 BENCH_FILES := $(call design_list,d["bench"]["files"])
-BENCH_PERIOD := $(call design_list,[str(d["clocks"][0]["period_ns"])])
 MODEL_FILES := sim/asap7_cells.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv
 export RTL_FILES
 
@@ -47,7 +60,7 @@ endef
 
 # synthesis
 $(STAMPS)/synth.sha256: design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
-	$(call write_stamp,$(SYNTH) $(PLATFORM_DIR) $(THREADS))
+	$(call write_stamp,$(SYNTH) $(PLATFORM_DIR) $(THREADS) period $(CLK_CORE_PERIOD_PS))
 
 $(NETLIST): $(STAMPS)/synth.sha256
 	$(call run_logged,$(SYNTH),1_synth)
@@ -65,7 +78,7 @@ FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK
 
 define layout_stage
 $(STAMPS)/$(2).sha256: flow/$(3).tcl $(4) $$(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(PNR_HOOK) FORCE
-	$$(call write_stamp,$(PNR) $(PLATFORM_DIR) seed $(PLACE_SEED))
+	$$(call write_stamp,$(PNR) $(PLATFORM_DIR) seed $(PLACE_SEED) period $(CLK_CORE_PERIOD_PS))
 
 $(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).sha256
 	$$(call run_logged,IN_DB=$(filter %.odb,$(4)) OUT_DB=$$@ $(PNR) flow/$(3).tcl,$(1)_$(2))
@@ -116,7 +129,9 @@ VIEW_CORNERS := SS TT FF
 # the RAM macros have no drawn layout
 GDS_ALLOW_EMPTY := fake.*
 GDS = klayout -zz -r flow/gds.py
-TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(corner).lib $(BUILD_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(BUILD_DIR)/$(DESIGN)_%.spef)
+TIMING_VIEWS := $(foreach clock,$(VIEW_CLOCKS),$(VIEW_CORNERS:%=$(BUILD_DIR)/$(DESIGN)_$(clock)_%.lib)) $(VIEW_SPEFS)
+$(foreach level,$(LEVELS),$(eval PERIOD_$(VIEW_CLOCK_$(level)) := $(call level_period,$(level))))
 
 $(FINAL_DEF): $(FINAL).odb
 
@@ -132,15 +147,24 @@ $(STAMPS)/abstract.sha256: $(FINAL).odb flow/abstract.tcl $(FLOW_SHARED) tools/t
 $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).v &: $(STAMPS)/abstract.sha256
 	$(call run_logged,IN_DB=$(FINAL).odb $(PNR) flow/abstract.tcl,15_abstract)
 
-define timing_view
-$(STAMPS)/timing_$(1).sha256: $(FINAL).odb flow/timing_views.tcl $(FLOW_SHARED) $(SDC_FUNC) tools/tools.mk $(PNR_HOOK) FORCE
+# one session for each corner and clock, so that no view takes another corner's delays
+define view_parasitics
+$(STAMPS)/spef_$(1).sha256: $(FINAL).odb flow/timing_views.tcl $(FLOW_SHARED) tools/tools.mk $(PNR_HOOK) FORCE
 	$$(call write_stamp,$(PNR) $(1))
 
-# one session for each corner, so that no view takes another corner's delays
-$(BUILD_DIR)/$(DESIGN)_$(1).lib $(BUILD_DIR)/$(DESIGN)_$(1).spef &: $(STAMPS)/timing_$(1).sha256
-	$$(call run_logged,IN_DB=$(FINAL).odb VIEW_CORNER=$(1) $(PNR) flow/timing_views.tcl,15_timing_$(1))
+$(BUILD_DIR)/$(DESIGN)_$(1).spef: $(STAMPS)/spef_$(1).sha256
+	$$(call run_logged,IN_DB=$(FINAL).odb VIEW_PART=parasitics VIEW_CORNER=$(1) $(PNR) flow/timing_views.tcl,15_spef_$(1))
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_parasitics,$(corner))))
+
+define timing_view
+$(STAMPS)/timing_$(1)_$(2).sha256: $(FINAL).odb $(BUILD_DIR)/$(DESIGN)_$(2).spef flow/timing_views.tcl $(FLOW_SHARED) $(SDC_FUNC) tools/tools.mk $(PNR_HOOK) FORCE
+	$$(call write_stamp,$(PNR) $(1) $(2) period $(PERIOD_$(1)))
+
+$(BUILD_DIR)/$(DESIGN)_$(1)_$(2).lib: $(STAMPS)/timing_$(1)_$(2).sha256
+	$$(call run_logged,IN_DB=$(FINAL).odb VIEW_CLOCK=$(1) CLK_CORE_PERIOD_PS=$(PERIOD_$(1)) VIEW_CORNER=$(2) $(PNR) flow/timing_views.tcl,15_timing_$(1)_$(2))
+endef
+$(foreach clock,$(VIEW_CLOCKS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(clock),$(corner)))))
 
 # parasitics of the final DEF for the constraint views, from the open extractor that sign-off runs
 RCX = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -155,16 +179,16 @@ $(VIEW_PARASITICS): $(STAMPS)/view_parasitics.sha256
 # each mode's constraints with the clock arrivals of the final layout resolved, one session for
 # each corner with that corner's libraries alone, as sign-off reads them
 VIEW_MODES := func shift
-SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(BUILD_DIR)/$(DESIGN)_$(mode)_%.sdc))
+SDC_VIEWS := $(foreach clock,$(VIEW_CLOCKS),$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(BUILD_DIR)/$(DESIGN)_$(clock)_$(mode)_%.sdc)))
 
 define sdc_view
-$(STAMPS)/sdc_$(1)_$(2).sha256: $(FINAL).odb $(VIEW_PARASITICS) flow/sdc_views.tcl $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(PNR_HOOK) FORCE
-	$$(call write_stamp,$(PNR) $(1) $(2))
+$(STAMPS)/sdc_$(1)_$(2)_$(3).sha256: $(FINAL).odb $(VIEW_PARASITICS) flow/sdc_views.tcl $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(PNR_HOOK) FORCE
+	$$(call write_stamp,$(PNR) $(1) $(2) $(3) period $(PERIOD_$(1)))
 
-$(BUILD_DIR)/$(DESIGN)_$(1)_$(2).sdc $(BUILD_DIR)/$(DESIGN)_$(1)_$(2)_applied.sdc &: $(STAMPS)/sdc_$(1)_$(2).sha256
-	$$(call run_logged,IN_DB=$(FINAL).odb IN_SPEF=$(VIEW_PARASITICS) VIEW_MODE=$(1) VIEW_CORNER=$(2) $(PNR) flow/sdc_views.tcl,15_sdc_$(1)_$(2))
+$(BUILD_DIR)/$(DESIGN)_$(1)_$(2)_$(3).sdc $(BUILD_DIR)/$(DESIGN)_$(1)_$(2)_$(3)_applied.sdc &: $(STAMPS)/sdc_$(1)_$(2)_$(3).sha256
+	$$(call run_logged,IN_DB=$(FINAL).odb IN_SPEF=$(VIEW_PARASITICS) VIEW_CLOCK=$(1) CLK_CORE_PERIOD_PS=$(PERIOD_$(1)) VIEW_MODE=$(2) VIEW_CORNER=$(3) $(PNR) flow/sdc_views.tcl,15_sdc_$(1)_$(2)_$(3))
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_view,$(mode),$(corner)))))
+$(foreach clock,$(VIEW_CLOCKS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_view,$(clock),$(mode),$(corner))))))
 
 SCAN_LISTING := $(BUILD_DIR)/$(DESIGN).scan
 $(SCAN_LISTING): $(BUILD_DIR)/$(DESIGN).v scripts/scan_chains.py scripts/scan_sim.py
@@ -185,12 +209,12 @@ HANDOFF_VIEWS := $(GDS_FILE) $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN).v
 VIEWS_READ := $(BUILD_DIR)/views_read
 READ_GDS = klayout -zz -r flow/read_gds.py
 
-$(VIEWS_READ)/macro: $(BUILD_DIR)/$(DESIGN).lef $(TIMING_VIEWS) $(FINAL_DEF) flow/read_views.tcl
-	$(call run_logged,VIEW_PART=macro IN_DEF=$(FINAL_DEF) $(PNR) flow/read_views.tcl,16_read_macro)
+$(VIEWS_READ)/macro_%: $(BUILD_DIR)/$(DESIGN).lef $(TIMING_VIEWS) $(FINAL_DEF) flow/read_views.tcl
+	$(call run_logged,VIEW_PART=macro VIEW_CLOCKS=$* IN_DEF=$(FINAL_DEF) $(PNR) flow/read_views.tcl,16_read_macro_$*)
 	@mkdir -p $(@D) && touch $@
 
 $(VIEWS_READ)/netlist: $(BUILD_DIR)/$(DESIGN).v $(SDC_VIEWS) $(SCAN_LISTING) flow/read_views.tcl
-	$(call run_logged,VIEW_PART=netlist IN_DEF=$(FINAL_DEF) $(PNR) flow/read_views.tcl,16_read_netlist)
+	$(call run_logged,VIEW_PART=netlist VIEW_CLOCKS='$(VIEW_CLOCKS)' IN_DEF=$(FINAL_DEF) $(PNR) flow/read_views.tcl,16_read_netlist)
 	@mkdir -p $(@D) && touch $@
 
 $(VIEWS_READ)/spares: $(SPARE_LISTING) $(BUILD_DIR)/$(DESIGN).v $(FINAL_DEF) flow/read_views.tcl
@@ -203,14 +227,15 @@ $(VIEWS_READ)/gds: $(GDS_FILE) $(FINAL_DEF) flow/read_gds.py
 
 route: $(FINAL_DEF)
 gds: $(GDS_FILE)
-views: $(HANDOFF_VIEWS) $(VIEWS_READ)/macro $(VIEWS_READ)/netlist $(VIEWS_READ)/spares $(VIEWS_READ)/gds
+views: $(HANDOFF_VIEWS) $(VIEW_CLOCKS:%=$(VIEWS_READ)/macro_%) $(VIEWS_READ)/netlist $(VIEWS_READ)/spares $(VIEWS_READ)/gds
 
-# The port budgets of each constraint view against the sign-off run at the same corner. It reads
-# the sign-off folder, so it runs after the sign-off command, among the own checks.
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)_1300
+# The port budgets, clock periods and delay bounds of each constraint view of a level's clock
+# against that level's sign-off run at the same corner. It reads the sign-off folder, so it runs
+# after the sign-off command, among the own checks.
+SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 
 views-budgets:
-	VIEW_PART=budgets SIGNOFF_DIR=$(SIGNOFF_DIR) $(PNR) flow/read_views.tcl
+	VIEW_PART=budgets VIEW_CLOCK=$(VIEW_CLOCK_$(LEVEL)) SIGNOFF_DIR=$(SIGNOFF_DIR) $(PNR) flow/read_views.tcl
 
 .PHONY: views-budgets
 
@@ -221,6 +246,10 @@ $(BENCH_DIR)/$(BENCH_TOP): design.json $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES
 	@echo bench_build
 	@$(BENCH_BUILD) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(LOGS)/bench_build.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/bench_build.log; exit 1; }
+
+# the bench at the level's clock
+DESIGN_JSON ?= $(call level_description,$(LEVEL))
+BENCH_PERIOD = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk_core"][0])')
 
 bench: $(BENCH_DIR)/$(BENCH_TOP)
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
@@ -285,9 +314,13 @@ $(eval $(call equivalence,$(BUILD_DIR)/equivalence_synth,$(NETLIST),equivalence-
 early: $(PLACED).def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
-# the sign-off command, then the project's own checks on the final layout, each run whatever the others gave
+# The sign-off command at each level, side by side on half the cores each, then the project's own
+# checks, each run whatever the others gave. The checks of the layout run once, and those that read
+# a clock at each level.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-sim reset-sim targets final-floorplan views-budgets same-abstract regs-edge
+SIGNOFF_JOBS := 7
+OWN_CHECKS := level-descriptions same-layout scan-sim final-floorplan same-abstract regs-edge
+LEVEL_CHECKS := reset-sim targets views-budgets
 
 final-floorplan:
 	IN_DB=$(FINAL).odb IN_DEF=$(FINAL_DEF) ECO_RECORD=$(ECO_RECORD) python3 scripts/check_floorplan.py \
@@ -300,13 +333,43 @@ signoff: $(FINAL_DEF) $(GDS_FILE) views
 # The sign-off command runs without the calling make's variables, which the make calls of its faults
 # would otherwise inherit.
 signoff-run:
-	@failed=0; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=1; \
+	@failed=0; runs=""; \
+	for level in $(LEVELS); do \
+	    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	        > build/signoff_$$level.log 2>&1 & runs="$$runs $$!"; \
+	done; \
+	for run in $$runs; do wait $$run || failed=1; done; \
+	for level in $(LEVELS); do cat build/signoff_$$level.log; done; \
 	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(BUILD_DIR)/$(DESIGN).v; then \
 	        echo "PASS $$check"; else echo "FAIL $$check"; failed=1; fi; \
 	done; \
+	for level in $(LEVELS); do \
+	    for check in $(LEVEL_CHECKS); do \
+	        if $(MAKE) --no-print-directory $$check LEVEL=$$level CHECK_NETLIST=$(BUILD_DIR)/$(DESIGN).v; then \
+	            echo "PASS $$check ($$level)"; else echo "FAIL $$check ($$level)"; failed=1; fi; \
+	    done; \
+	done; \
 	exit $$failed
+
+# Release 2.2 signs off release 2.1's layout unchanged, so the final DEF must be run 10's.
+RELEASE_LAYOUT_SHA256 := a9fb7d4e7e8ed3604fa19f438c3ddb3871185b518093cd472474007195a940ac
+
+same-layout:
+	@[ -f $(FINAL_DEF) ] || { echo "LAYOUT FAIL no final DEF $(FINAL_DEF)"; exit 1; }
+	@sum=$$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1); \
+	if [ "$$sum" = $(RELEASE_LAYOUT_SHA256) ]; then \
+	    echo "LAYOUT PASS $(FINAL_DEF) is release 2.1's, SHA-256 $$sum"; \
+	else \
+	    echo "LAYOUT FAIL $(FINAL_DEF) has the SHA-256 $$sum, release 2.1's $(RELEASE_LAYOUT_SHA256)"; exit 1; \
+	fi
+
+# each level's modes give one clk_core period, and its description is the grade's with that period
+level-descriptions:
+	python3 scripts/levels.py check $(LEVELS:%=signoff/%.toml)
+
+descriptions:
+	python3 scripts/levels.py describe --limits signoff/$(DESIGN).limits.toml --out designs/$(DESIGN).json
 
 # picture of the floorplan for the README: lane cells by colour, control cells grey, RAMs dark,
 # pin fields black on the north and west edges
@@ -320,10 +383,10 @@ hold-breakdown: $(BUILD_DIR)/12_eco.odb
 	@cat $(BUILD_DIR)/hold_breakdown.txt
 
 # power of a sign-off run by class, unit and clock gate, from its power table and activity
-LIMITS ?= signoff/$(DESIGN)_1300.limits.toml
+LIMITS ?= signoff/$(LEVEL).limits.toml
 power-breakdown:
 	@mkdir -p $(BUILD_DIR)
-	python3 scripts/power_breakdown.py --run $(SIGNOFF_DIR) --limits $(LIMITS) --output $(BUILD_DIR)/power_breakdown.txt
+	python3 scripts/power_breakdown.py --run $(SIGNOFF_DIR) --limits $(LIMITS) --output $(BUILD_DIR)/power_breakdown_$(LEVEL).txt
 
 # register banks that can take a clock gate on their load condition, from the synthesized netlist and
 # a sign-off run's activity, power at TT and setup slack at SS. The netlist is no prerequisite, so
@@ -360,14 +423,21 @@ ABSTRACT_REFERENCE := pins/release_2_0.abstract
 same-abstract: $(BUILD_DIR)/$(DESIGN).lef
 	python3 scripts/abstract_pins.py --lef $< --check $(ABSTRACT_REFERENCE)
 
-.PHONY: final-floorplan picture hold-breakdown path-trace census same-abstract power-breakdown bank-selection
+.PHONY: final-floorplan picture hold-breakdown path-trace census same-abstract power-breakdown bank-selection \
+    same-layout level-descriptions descriptions
 
 # continuous integration
-CI_STEPS := signoff-function pytest regs-edge flow equivalence early floorplan scan-sim reset-sim targets
+CI_STEPS := level-descriptions signoff-function pytest regs-edge flow equivalence early floorplan scan-sim reset-sim targets
 CI_AFTER_FLOW := equivalence early floorplan scan-sim targets
 
+ci-level-descriptions: level-descriptions
+
 ci-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants || failed=1; \
+	done; \
+	exit $$failed
 
 ci-pytest:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -376,23 +446,36 @@ ci-flow: flow
 
 ci-equivalence: equivalence
 
-ci-early: early
+ci-early:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory early LEVEL=$$level || failed=1; \
+	done; \
+	exit $$failed
 
 ci-scan-sim: $(PLACED).v
 	$(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(PLACED).v
 
-ci-reset-sim: reset-sim
+ci-reset-sim:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory reset-sim LEVEL=$$level || failed=1; \
+	done; \
+	exit $$failed
 
 ci-regs-edge: regs-edge
 
 ci-targets: $(PLACED).v
-	$(MAKE) --no-print-directory targets CHECK_NETLIST=$(PLACED).v
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory targets LEVEL=$$level CHECK_NETLIST=$(PLACED).v || failed=1; \
+	done; \
+	exit $$failed
 
 # own checks: scan shift through the chains of a netlist, four-state reset of the RTL, targets
 CHECK_NETLIST ?= $(BUILD_DIR)/$(DESIGN).v
-SIGNOFF_BENCH_LOGS ?= build/signoff/$(DESIGN)_1300/bench
+SIGNOFF_BENCH_LOGS ?= build/signoff/$(LEVEL)/bench
 LAYOUT_DIR ?= $(BUILD_DIR)
-DESIGN_JSON ?= design.json
 TB_DIR ?= tb
 ECO_RECORD ?=
 
@@ -401,9 +484,9 @@ scan-sim:
 	    --cells $(PLATFORM_DIR)/verilog/stdcell --simulator "$(SIM_SCAN)"
 
 reset-sim:
-	python3 scripts/reset_sim.py --out $(BUILD_DIR)/reset_sim --simulator "$(SIM_RESET)" \
+	python3 scripts/reset_sim.py --out $(BUILD_DIR)/reset_sim_$(LEVEL) --simulator "$(SIM_RESET)" \
 	    --design $(DESIGN_JSON) --tb-dir $(TB_DIR)
-	python3 scripts/reset_sim.py --traffic --out $(BUILD_DIR)/reset_traffic --simulator "$(SIM_RESET_TRAFFIC)" \
+	python3 scripts/reset_sim.py --traffic --out $(BUILD_DIR)/reset_traffic_$(LEVEL) --simulator "$(SIM_RESET_TRAFFIC)" \
 	    --random-start "$(SIM_RANDOM_START)" --design $(DESIGN_JSON) --tb-dir $(TB_DIR)
 
 targets:

@@ -1,7 +1,10 @@
 # functional mode, times in ps and loads in fF
 
 # clocks
-create_clock -name clk_core -period 769.23 [get_ports clk_core]
+# The level that the constraints are read for gives clk_core's period. The crossing and reset
+# bounds below are one period of it.
+set core_period $::env(CLK_CORE_PERIOD_PS)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
 
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
@@ -82,16 +85,16 @@ set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 set_input_delay {*}$fabric -max 340 [get_ports rst_fabric_n]
 set_input_delay {*}$fabric -min 0 [get_ports rst_fabric_n]
 # the reset pins are asynchronous and reach only the first stages of their synchronizers
-set_max_delay 769.23 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 # a synchronizer input has no hold relation to its clock
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
 # register bridge
 # fabric to core: the request synchronizer and the held address and write data, which are stable while the core captures them
-set_max_delay 769.23 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # the two clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # core to fabric: the acknowledge and reset-state synchronizers and the held read data
-set_max_delay 769.23 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # the two clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

@@ -1,6 +1,8 @@
 # scan shift mode at 100 MHz, times in ps and loads in fF
 
 # clocks
+# the register bridge's bounds are one functional clk_core period, which the level gives
+set core_period $::env(CLK_CORE_PERIOD_PS)
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_fabric -period 10000 [get_ports clk_fabric]
 
@@ -64,10 +66,10 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # register bridge
 # fabric to core: the request synchronizer and the held address and write data, which are stable while the core captures them
-set_max_delay 769.23 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # the two clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # core to fabric: the acknowledge and reset-state synchronizers and the held read data
-set_max_delay 769.23 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # the two clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] config.tcl]
 set part  [env_or VIEW_PART macro]
 set modes {func shift}
 set corners {SS TT FF}
+set clocks [env_or VIEW_CLOCKS ""]
 
 proc fail {message} {
     puts "VIEW FAIL $message"
@@ -29,15 +30,112 @@ proc die_of_def {path} {
     lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($units)} }
 }
 
+# clock periods by name and set_max_delay bounds by their flags and objects, in ps, from a
+# constraints file run in an interpreter that knows no other command
+proc sdc_periods_and_bounds {path scale} {
+    set parser [interp create -safe]
+    foreach getter {get_ports get_pins get_cells get_nets get_clocks} {
+        $parser alias $getter sdc_objects $getter
+    }
+    $parser alias create_clock sdc_record clock $path $scale
+    $parser alias set_max_delay sdc_record bound $path $scale
+    $parser eval {proc unknown args {}}
+    set ::sdc_periods {}
+    set ::sdc_bounds {}
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {[catch {$parser eval $text} error]} {
+        fail "unparsed constraints in $path: $error"
+    }
+    interp delete $parser
+    list $::sdc_periods $::sdc_bounds
+}
+proc sdc_objects {getter args} {
+    set names [lindex [lsearch -all -inline -not -glob $args -*] end]
+    lmap name $names { string cat [string map {get_ "" s ""} $getter] : $name }
+}
+proc sdc_record {kind path scale args} {
+    set flags {}
+    set from {}
+    set to {}
+    set value ""
+    set name ""
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        switch -- $word {
+            -from { set from [lsort [concat {*}[lindex $args [incr index]]]] }
+            -to { set to [lsort [concat {*}[lindex $args [incr index]]]] }
+            -name { set name [lindex $args [incr index]] }
+            -period { set value [lindex $args [incr index]] }
+            -waveform - -through { incr index }
+            default {
+                if {[string match -* $word]} {
+                    lappend flags $word
+                } elseif {$kind eq "bound" && [string is double -strict $word]} {
+                    set value $word
+                }
+            }
+        }
+    }
+    if {![string is double -strict $value]} {
+        fail "unparsed $kind in $path: $args"
+    }
+    set value [expr {round($scale * $value * 1000) / 1000.0}]
+    if {$kind eq "clock"} {
+        dict set ::sdc_periods $name $value
+    } else {
+        dict set ::sdc_bounds "[lsort $flags] -from {$from} -to {$to}" $value
+    }
+}
+
 # Each constraint view's port budgets against the sign-off run at its corner. The reference
 # register may differ from sign-off's where several lie equally near the mean, so a register
 # is judged by its clock arrival at sign-off, in ps.
 if {$part eq "budgets"} {
     set signoff_dir [env_or SIGNOFF_DIR build/signoff/$design]
+    set clock_tag [env_or VIEW_CLOCK ""]
+    if {$clock_tag eq ""} {
+        fail "budgets: no VIEW_CLOCK"
+    }
     set tolerance 1.0
     set failures {}
     foreach mode $modes {
         foreach corner $corners {
+            set where "constraints $mode $corner"
+            set sdc $build_dir/${design}_${clock_tag}_${mode}_$corner.sdc
+            set effective $signoff_dir/timing/$mode/$corner/effective.sdc
+            foreach path [list $sdc $effective] {
+                if {![file exists $path]} {
+                    fail "$where: no $path"
+                }
+            }
+            # sign-off writes its constraints in ns, the view is in ps
+            lassign [sdc_periods_and_bounds $sdc 1.0] view_periods view_bounds
+            lassign [sdc_periods_and_bounds $effective 1000.0] signoff_periods signoff_bounds
+            set problems [llength $failures]
+            foreach clock [lsort -unique [concat [dict keys $view_periods] [dict keys $signoff_periods]]] {
+                set view_period [expr {[dict exists $view_periods $clock] ? [dict get $view_periods $clock] : "none"}]
+                set signoff_period [expr {[dict exists $signoff_periods $clock] ? [dict get $signoff_periods $clock] : "none"}]
+                if {"none" in [list $view_period $signoff_period] || abs($view_period - $signoff_period) > 0.01} {
+                    lappend failures "$where: $clock has the period $view_period ps in [file tail $sdc], $signoff_period ps at sign-off"
+                }
+            }
+            foreach bound [lsort -unique [concat [dict keys $view_bounds] [dict keys $signoff_bounds]]] {
+                set view_value [expr {[dict exists $view_bounds $bound] ? [dict get $view_bounds $bound] : "none"}]
+                set signoff_value [expr {[dict exists $signoff_bounds $bound] ? [dict get $signoff_bounds $bound] : "none"}]
+                if {"none" in [list $view_value $signoff_value] || abs($view_value - $signoff_value) > 0.01} {
+                    lappend failures "$where: set_max_delay $bound is $view_value ps in [file tail $sdc], $signoff_value ps at sign-off"
+                }
+            }
+            if {![dict size $view_periods] || ![dict size $view_bounds]} {
+                lappend failures "$where: [file tail $sdc] gives no clock or no set_max_delay"
+            }
+            if {[llength $failures] == $problems} {
+                puts "VIEW PASS $where: [join [lmap {clock period} $view_periods { format "%s %g ps" $clock $period }] {, }],\
+                    [dict size $view_bounds] set_max_delay bounds of [join [lsort -unique [dict values $view_bounds]] {, }] ps, as sign-off read them"
+            }
+
             set where "budgets $mode $corner"
 
             # sign-off's reference registers and the clock arrival at every register
@@ -66,10 +164,6 @@ if {$part eq "budgets"} {
             }
 
             # the view's reference registers, their arrivals and the port delays that use them
-            set sdc $build_dir/${design}_${mode}_$corner.sdc
-            if {![file exists $sdc]} {
-                fail "$where: no constraint view $sdc"
-            }
             set handle [open $sdc]
             set lines [split [read $handle] \n]
             close $handle
@@ -214,13 +308,19 @@ if {$part eq "macro"} {
     }
     puts "VIEW PASS LEF: [format %.3f $width] x [format %.3f $height] um, [dict size $lef_pins] signal pins"
 
-    # each corner's Liberty beside the kit's, on a top that holds the macro
+    # each corner's Liberty of one clock beside the kit's, on a top that holds the macro; the views of
+    # the other clock hold the same cell, so they are read in a session of their own
+    if {[llength $clocks] != 1} {
+        fail "the Liberty views are read one clock at a time, VIEW_CLOCKS gives '$clocks'"
+    }
     define_corners {*}$corners
     foreach corner $corners {
         foreach lib [corner_libraries $corner] {
             read_liberty -corner $corner $lib
         }
-        read_quietly [list read_liberty -corner $corner $build_dir/${design}_$corner.lib]
+        foreach clock $clocks {
+            read_quietly [list read_liberty -corner $corner $build_dir/${design}_${clock}_$corner.lib]
+        }
     }
     set top $build_dir/views_top.v
     set handle [open $top w]
@@ -229,24 +329,30 @@ if {$part eq "macro"} {
     read_verilog $top
     link_design views_top
 
-    foreach corner $corners {
-        set cell [get_lib_cells -quiet ${design}_$corner/$design]
+    set libraries {}
+    foreach clock $clocks {
+        foreach corner $corners {
+            lappend libraries ${design}_${clock}_$corner
+        }
+    }
+    foreach library $libraries {
+        set cell [get_lib_cells -quiet $library/$design]
         if {![llength $cell]} {
-            fail "no cell $design in the $corner Liberty"
+            fail "no cell $design in the Liberty $library"
         }
         set lib_pins {}
         foreach pin [get_lib_pins -of_objects $cell] {
             dict set lib_pins [get_name $pin] [get_property $pin direction]
         }
         if {[lsort -stride 2 $lib_pins] ne [lsort -stride 2 $lef_pins]} {
-            fail "the $corner Liberty and the LEF differ in their signal pins or directions"
+            fail "the Liberty $library and the LEF differ in their signal pins or directions"
         }
     }
     set arcs [llength [get_timing_edges -from [get_pins u_block/clk_core]]]
     if {!$arcs} {
         fail "no timing arcs from clk_core"
     }
-    puts "VIEW PASS Liberty: [join $corners {, }] beside the kit's, $arcs arcs from clk_core"
+    puts "VIEW PASS Liberty: [join $clocks {, }] at [join $corners {, }] beside the kit's, $arcs arcs from clk_core"
     exit 0
 }
 
@@ -372,33 +478,38 @@ if {$part eq "spares"} {
     exit 0
 }
 
-foreach mode $modes {
-    foreach corner $corners {
-        set sdc $build_dir/${design}_${mode}_$corner.sdc
-        set handle [open $sdc]
-        set text [read $handle]
-        close $handle
-        if {[regexp -line {^.*(\msource\M|/opt/|at_mean_arrival).*$} $text line]} {
-            fail "$sdc depends on another file: $line"
-        }
-        link_design $design
-        read_quietly [list read_sdc $sdc]
-
-        # The file must set what the signed-off constraints set on the layout at its corner. The
-        # netlist is linked on the slow libraries here, so a library name is no difference.
-        set written $build_dir/${design}_${mode}_${corner}_read.sdc
-        write_sdc -no_timestamp $written
-        foreach path [list $written $build_dir/${design}_${mode}_${corner}_applied.sdc] {
-            set handle [open $path]
-            set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*(#|$)}]
-            lappend applied [lsort -unique [regsub -all {\-library \S+ } $lines ""]]
+if {![llength $clocks]} {
+    fail "no VIEW_CLOCKS"
+}
+foreach clock $clocks {
+    foreach mode $modes {
+        foreach corner $corners {
+            set sdc $build_dir/${design}_${clock}_${mode}_$corner.sdc
+            set handle [open $sdc]
+            set text [read $handle]
             close $handle
+            if {[regexp -line {^.*(\msource\M|/opt/|at_mean_arrival).*$} $text line]} {
+                fail "$sdc depends on another file: $line"
+            }
+            link_design $design
+            read_quietly [list read_sdc $sdc]
+
+            # The file must read back as the constraints that its resolving session applied. The
+            # netlist is linked on the slow libraries here, so a library name is no difference.
+            set written $build_dir/${design}_${clock}_${mode}_${corner}_read.sdc
+            write_sdc -no_timestamp $written
+            foreach path [list $written $build_dir/${design}_${clock}_${mode}_${corner}_applied.sdc] {
+                set handle [open $path]
+                set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*(#|$)}]
+                lappend applied [lsort -unique [regsub -all {\-library \S+ } $lines ""]]
+                close $handle
+            }
+            if {[lindex $applied 0] ne [lindex $applied 1]} {
+                fail "$sdc sets other constraints than the signed-off ones ($written)"
+            }
+            set applied {}
+            puts "VIEW PASS SDC $clock $mode $corner: [regexp -all -line {^\s*set_(false_path|max_delay|case_analysis)} $text] exceptions"
         }
-        if {[lindex $applied 0] ne [lindex $applied 1]} {
-            fail "$sdc sets other constraints than the signed-off ones ($written)"
-        }
-        set applied {}
-        puts "VIEW PASS SDC $mode $corner: [regexp -all -line {^\s*set_(false_path|max_delay|case_analysis)} $text] exceptions"
     }
 }
 

@@ -3,7 +3,11 @@ set in_db   [env_or IN_DB $build_dir/13_fill.odb]
 set mode    [env_or VIEW_MODE func]
 set corner  [env_or VIEW_CORNER SS]
 set sdc_in  [dict get [list func $sdc_func shift $sdc_shift] $mode]
-set sdc_out $build_dir/${design}_${mode}_$corner.sdc
+set view_clock [env_or VIEW_CLOCK ""]
+if {$view_clock eq ""} {
+    error "no VIEW_CLOCK for the constraint view"
+}
+set sdc_out $build_dir/${design}_${view_clock}_${mode}_$corner.sdc
 
 # Sign-off reads the constraints one corner at a time, and the nearest register to the mean
 # differs between corners, so each corner's file is resolved with only its libraries loaded.
@@ -92,7 +96,8 @@ set lines [split [string trimright [read $handle]] \n]
 close $handle
 
 set output [list [lindex $lines 0] \
-    "# resolved on the routed layout at $corner: each reference pin is the register nearest the mean clock arrival"]
+    "# clk_core at $::env(CLK_CORE_PERIOD_PS) ps, resolved on the routed layout at $corner" \
+    "# each reference pin is the register nearest the mean clock arrival"]
 set header_end [llength $output]
 set comments {}
 set carried 0
@@ -148,4 +153,4 @@ puts $handle [join $output \n]
 close $handle
 
 # the same constraints as the tool applies them, for the read-back to compare with
-write_sdc -no_timestamp $build_dir/${design}_${mode}_${corner}_applied.sdc
+write_sdc -no_timestamp $build_dir/${design}_${view_clock}_${mode}_${corner}_applied.sdc

@@ -91,7 +91,13 @@ def judge(status, lines, wanted):
 
 
 def traffic(args, models, rtl):
-    bench = json.load(open(args.design))["bench"]["files"]
+    description = json.load(open(args.design))
+    bench = description["bench"]["files"]
+    periods = [clock["period_ns"] for clock in description["clocks"] if clock["port"] == "clk_core"]
+    if len(periods) != 1:
+        print(f"RESET FAIL {args.design} gives no single clk_core period")
+        return False
+    print(f"reset rules in traffic with clk_core at {1000 * periods[0]:g} ps")
     file_list = write_file_list(args.out, "traffic.f", models + rtl + bench + [os.path.join(args.tb_dir, "reset_rules.sv")])
     command = shlex.split(args.simulator)
 
@@ -101,7 +107,7 @@ def traffic(args, models, rtl):
         if random_start and not args.random_start:
             results.append((name, ["no random start options (SIM_RANDOM_START)"], None, 0.0))
             continue
-        extra = plusargs + (shlex.split(args.random_start) if random_start else [])
+        extra = plusargs + [f"+period_ns={periods[0]}"] + (shlex.split(args.random_start) if random_start else [])
         began = time.monotonic()
         status, lines = simulate(command, file_list, extra, log_path, args.timeout)
         seconds = time.monotonic() - began

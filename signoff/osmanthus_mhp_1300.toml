@@ -1,5 +1,6 @@
-# Release 2.1: the 1.30 GHz speed grade with clock gates on the RAM clocks and on rarely loaded register
-# banks, laid out anew as a drop-in for release 2.0 (same function, outline, pins and pin order).
+# The 1.30 GHz speed grade: release 2.1's layout, with clock gates on the RAM clocks and on rarely
+# loaded register banks, laid out as a drop-in for release 2.0 (same function, outline, pins and pin
+# order). Release 2.2 signs the same build off at the chip's clock in signoff/osmanthus_mhp.toml.
 include = ["signoff/osmanthus_mhp_1300.limits.toml", "signoff/osmanthus_mhp_common.toml"]
 design = "$description"
 
@@ -7,11 +8,23 @@ design = "$description"
 [vars]
 layout = "build/osmanthus_mhp"
 description = "design.json"
+core_period_ps = "769.23"
 
 [files]
 synth = "$layout/1_synth.v"
 def = "$layout/13_fill.def"
 gds = "$layout/osmanthus_mhp.gds"
+
+# both modes read the grade's clk_core period, which sets the crossing and reset bounds as well
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_CORE_PERIOD_PS = "$core_period_ps" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_CORE_PERIOD_PS = "$core_period_ps" }
 
 # release 1.2's margins that the grade keeps: hold at FF in both modes, and the macro's share of the
 # static drop (Osmanthus-MHP specification, section Power grid)
@@ -54,32 +67,32 @@ fails = "bench:run/test=malformed"
 
 [[fault]]
 patch = "tests/faults/lane_product_valid_set.patch"
-command = "make reset-sim"
+command = "make reset-sim LEVEL=osmanthus_mhp_1300"
 says = "enable 1 after the reset with no transfer"
 
 [[fault]]
 patch = "tests/faults/lane_sample_valid_reset.patch"
-command = "make reset-sim"
+command = "make reset-sim LEVEL=osmanthus_mhp_1300"
 says = "enable x after the reset with no transfer"
 
 [[fault]]
 patch = "tests/faults/lane_sample_gate_open.patch"
-command = "make reset-sim"
+command = "make reset-sim LEVEL=osmanthus_mhp_1300"
 says = "open with nothing to load"
 
 [[fault]]
 patch = "tests/faults/blend_read_gate_reset.patch"
-command = "make reset-sim"
+command = "make reset-sim LEVEL=osmanthus_mhp_1300"
 says = "closed while its domain is in reset"
 
 [[fault]]
 patch = "tests/faults/blend_read_capture_load.patch"
-command = "make reset-sim"
+command = "make reset-sim LEVEL=osmanthus_mhp_1300"
 says = "enable 1 after the reset with no transfer"
 
 [[fault]]
 patch = "tests/faults/ahb_hreadyout_reset.patch"
-command = "make reset-sim"
+command = "make reset-sim LEVEL=osmanthus_mhp_1300"
 says = "unknown control output: ahb_hreadyout"
 
 [[fault]]
@@ -111,8 +124,8 @@ says = "FAIL die boundary"
 # a damaged hand-off view stops make views at its read-back
 [[fault]]
 name = "truncated_liberty_view"
-build = "make build/osmanthus_mhp/osmanthus_mhp_TT.lib -o build/osmanthus_mhp/13_fill.odb -o build/osmanthus_mhp/13_fill.def && sed -i '2000,$d' build/osmanthus_mhp/osmanthus_mhp_TT.lib"
-command = "make build/osmanthus_mhp/views_read/macro -o build/osmanthus_mhp/13_fill.odb -o build/osmanthus_mhp/13_fill.def"
+build = "make build/osmanthus_mhp/osmanthus_mhp_1300mhz_TT.lib -o build/osmanthus_mhp/13_fill.odb -o build/osmanthus_mhp/13_fill.def && sed -i '2000,$d' build/osmanthus_mhp/osmanthus_mhp_1300mhz_TT.lib"
+command = "make build/osmanthus_mhp/views_read/macro_1300mhz -o build/osmanthus_mhp/13_fill.odb -o build/osmanthus_mhp/13_fill.def"
 says = "VIEW FAIL read_liberty"
 needs = ["build/osmanthus_mhp/13_fill.odb", "build/osmanthus_mhp/13_fill.def"]
 
@@ -134,8 +147,8 @@ says = "FAIL spare cells"
 # command makes a slack run of its own on the copy first.
 [[fault]]
 name = "budgets_at_wrong_corner"
-build = "cp build/osmanthus_mhp/osmanthus_mhp_func_SS.sdc build/osmanthus_mhp/osmanthus_mhp_func_FF.sdc"
-command = "signoff run signoff/osmanthus_mhp_1300.toml -j 4 --only slack --out build/signoff/budgets > build/signoff_budgets.log || true; make views-budgets SIGNOFF_DIR=build/signoff/budgets"
+build = "cp build/osmanthus_mhp/osmanthus_mhp_1300mhz_func_SS.sdc build/osmanthus_mhp/osmanthus_mhp_1300mhz_func_FF.sdc"
+command = "signoff run signoff/osmanthus_mhp_1300.toml -j 4 --only slack --out build/signoff/budgets > build/signoff_budgets.log || true; make views-budgets LEVEL=osmanthus_mhp_1300 SIGNOFF_DIR=build/signoff/budgets"
 says = "VIEW FAIL budgets func FF: clk_core counts from"
 needs = ["build/osmanthus_mhp/13_fill.def"]
 
@@ -146,6 +159,21 @@ build = "make build/osmanthus_mhp/osmanthus_mhp.spares -o build/osmanthus_mhp/13
 command = "rm -f build/osmanthus_mhp/views_read/spares && make build/osmanthus_mhp/views_read/spares -o build/osmanthus_mhp/13_fill.odb -o build/osmanthus_mhp/13_fill.def"
 says = "VIEW FAIL spare listing lacks the netlist's spare spare_c000_xor0"
 needs = ["build/osmanthus_mhp/13_fill.odb", "build/osmanthus_mhp/13_fill.def", "build/osmanthus_mhp/osmanthus_mhp.v"]
+
+# a final DEF other than release 2.1's fails the layout check
+[[fault]]
+name = "changed_final_def"
+build = "python3 tests/faults/move_slice_register.py build/osmanthus_mhp/13_fill.def"
+command = "make same-layout"
+says = "LAYOUT FAIL build/osmanthus_mhp/13_fill.def has the SHA-256"
+needs = ["build/osmanthus_mhp/13_fill.def"]
+
+# each level's description is the grade's with its own clk_core period
+[[fault]]
+name = "drifted_chip_description"
+build = "sed -i -e 's/\"seconds\": 40/\"seconds\": 41/' designs/osmanthus_mhp.json"
+command = "make level-descriptions"
+says = "LEVELS FAIL osmanthus_mhp: designs/osmanthus_mhp.json is not design.json with clk_core at 841.75 ps (differs in bench)"
 
 # a pin moved from where release 2.0 has it fails the abstract check
 [[fault]]

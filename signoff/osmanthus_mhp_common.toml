@@ -18,14 +18,6 @@ names = [
 ]
 reason = "Only word transfers are taken and ahb_haddr[5:2] selects the register, so the byte offset and the upper address bits are not decoded. ahb_hburst and ahb_hprot are not used, and ahb_htrans[1] alone tells a NONSEQ or SEQ transfer from IDLE or BUSY (Osmanthus-MHP interface, section Register port)."
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
