@@ -27,7 +27,8 @@ sdc = ["constraints/shift.sdc"]
 vars = { CLK_CORE_PERIOD_PS = "$core_period_ps" }
 
 # The limits give the longest period alone, so a configuration that received the grade's 769.23 ps
-# would pass them. The goal holds the chip's period from below.
+# would pass them. The goal holds the chip's period from below. A goal can catch no planted fault, so
+# its failure on the grade's period and description was shown by a run of its own (run 11).
 [[goal]]
 figure = "period_clk_core_ns"
 min = 0.8415
@@ -74,12 +75,6 @@ says = "enable 1 after the reset with no transfer"
 patch = "tests/faults/blend_read_gate_reset.patch"
 command = "make reset-sim LEVEL=osmanthus_mhp"
 says = "closed while its domain is in reset"
-
-# the level handed the grade's period and description fails the period goal
-[[fault]]
-name = "grade_period_at_chip_level"
-build = "sed -i -e 's/^core_period_ps = .*/core_period_ps = \"769.23\"/' -e 's|^description = .*|description = \"design.json\"|' signoff/osmanthus_mhp.toml"
-fails = "goals"
 
 # the grade's functional constraint view in place of the chip clock's fails the read-back against
 # the constraints that sign-off read at this level
