@@ -9,7 +9,10 @@ A second pass over the plan and the requirements added the cases B1 to B4, a rev
 map of release 1.1 added C1, and a review of the plan of release 2.0 (the 1.30 GHz grade, its locked
 limits and its locked testbench, read against the budgets) added G1 to G5.
 A review of the plan of release 2.1 (clock gating for power, read with the grade's limits and the RTL,
-specification and tree script of release 2.0) added P1 to P6.
+specification and tree script of release 2.0) added P1 to P6, and a review of the plan of release 2.2
+(release 2.1's layout signed off at the chip's clock beside the grade, read with both levels' limits,
+the sign-off configurations, the design description, both constraint files, the Makefile and the view
+scripts) added Q1 to Q5.
 Each row gives the failing case, its severity, the fix and the test or run that covers it.
 Bench runs are named by their plusargs.
 
@@ -236,3 +239,53 @@ Bench runs are named by their plusargs.
      - Both are measured on a trial layout before the goal is judged.
      - run 10: the power check and ``make power-breakdown`` of two trial layouts (47.4 mW with the RAM
        gates, 46.4 mW with the bank gates too) and of the release (45.8 mW)
+   * - Q1
+     - The port budgets in a view follow the layout and the corner, not the period, so the budget check
+       passes a view resolved at 769.23 ps and labelled 1.188 GHz, and the constraint read-back compares
+       a view with the constraints of its own session. A chip given the grade's views would time the
+       macro at the wrong clock.
+     - serious
+     - The views are written for each clock, named by it, with the period from the level's
+       configuration. ``make views-budgets`` holds each view's clock periods and ``set_max_delay``
+       bounds to the constraints that sign-off read at that level.
+     - the fault ``grade_view_at_chip_clock`` of the chip clock's level, which puts the grade's
+       functional view at SS in place of the chip clock's and fails the read-back; ``make
+       views-budgets`` at both levels in run 11
+   * - Q2
+     - Both levels read one design description with clk_core at 769.23 ps, so at the chip's clock the
+       sdc check finds its target unmet, the bench runs the workload at 769.23 ps and the power check
+       finds the workload 9.4% off the constraints' period. Editing the one description breaks the grade
+       and changes the synthesis stamp.
+     - serious
+     - The chip clock's level has its own description, written by ``scripts/levels.py`` from the grade's
+       with clk_core's period alone changed; ``make level-descriptions`` fails when the two drift apart
+       or a level's modes give another period.
+     - ``tests/test_levels.py`` and the fault ``drifted_chip_description``; the bench, gate simulation,
+       coverage, mutants, power and drop of both levels in run 11
+   * - Q3
+     - Synthesis and every layout stage hash the functional constraints into their stamps, and the modes
+       sit in the file that both levels include. A period given per level there either stops the flow or
+       repairs at 841.75 ps, so a clean ``make signoff`` builds another layout, and nothing compares its
+       final DEF with run 10's.
+     - serious
+     - The constraints take clk_core's period from the level, the flow keeps 769.23 ps as its own, the
+       modes with their period move to each level's configuration, and ``make same-layout`` holds the
+       final DEF to run 10's hash.
+     - the clean rebuild from synthesis of run 11, whose final DEF is run 10's byte for byte, and the
+       fault ``changed_final_def``, which fails ``make same-layout``
+   * - Q4
+     - The locked limits give clk_core's longest period, so a configuration that silently receives
+       769.23 ps signs off as the chip clock's level and, recorded, overwrites its rows with the grade's
+       power and drop.
+     - serious
+     - The chip clock's configuration holds ``period_clk_core_ns`` at 0.8415 ns or more as a goal, and
+       the recorded period and bounds are read before the record is committed.
+     - a run of the level's slack and goals with the grade's period and description
+       (``-D core_period_ps=769.23 -D description=design.json``), in which the goal fails (run 11); the
+       recorded rows of run 11, which give 0.84175 ns as the period and the longest ``set_max_delay``
+   * - Q5
+     - The specification, interface and integration notes give the core reset as 16 cycles in ns at
+       769.23 ps and their clock tables at the grade only.
+     - minor
+     - Both clocks in those tables.
+     - none; the documents

@@ -7,18 +7,23 @@ It abuts the motion-compensation and reconstruction partition on its north edge,
 stream port, and takes its AHB-Lite register port, scan, clocks and resets on its west edge.
 It is supplied through its M9 straps.
 
-Release 2.1 is the layout of run 10, the 1.30 GHz speed grade of the macro with its workload power cut
-by clock gating, as a drop-in for release 2.0 (section "Release 2.1").
+The chip clocks ``clk_core`` at 1.188 GHz (841.75 ps), and the faster speed grade at 1.30 GHz
+(769.23 ps).
+Release 2.2 is the layout of release 2.1, unchanged, signed off at both clocks, with hand-off timing
+views for each (section "Release 2.2").
+Release 2.1 is the layout of run 10, laid out at the 1.30 GHz grade with its workload power cut by
+clock gating, as a drop-in for release 2.0 (section "Release 2.1").
 Release 2.0, the layout of run 09, has the function and register map of release 1.2 and was laid out
 anew as a drop-in for it, with the outline, pins and pin order of release 1.2 (section "Release 2.0").
 Releases 1.0 to 1.2 run at 1.188 GHz and are rebuilt from their commits.
 Release 1.0 is the layout of commit ``e049a86`` (rebuilt by ``f8c55a5`` and ``535e045``), release 1.1
 that of ``cdc5c9e`` (rebuilt by ``162f902``), which adds spare cells for metal-only changes, and release
 1.2, a metal-only change on release 1.1, that of ``ce10f4f``, which also rebuilds it.
-Every figure below is taken from run 10 unless a release is named.
+Every figure below is taken from run 11, the sign-off of release 2.2 at both clocks, whose layout and
+grade figures are run 10's, unless a release is named.
 Power and IR drop rest on the RAMs' typical-only Liberty and their stated power, so they are estimates.
 
-.. list-table:: Release figures (run 10)
+.. list-table:: Release figures (run 11)
    :header-rows: 1
 
    * - figure
@@ -34,13 +39,14 @@ Power and IR drop rest on the RAMs' typical-only Liberty and their stated power,
    * - spare cells
      - 89 clusters, 1,246 spares and 89 tie cells, 150.5 um2
    * - setup slack, functional mode
-     - +30.1 ps, +144.3 ps, +196.6 ps (SS, TT, FF)
+     - +102.6 ps, +216.8 ps, +269.1 ps (SS, TT, FF) at 1.188 GHz; +30.1 ps, +144.3 ps, +196.6 ps at
+       1.30 GHz
    * - hold slack, both modes
      - +21.4 ps (+15.7 ps in shift), +14.5 ps, +8.2 ps (SS, TT, FF)
    * - clock skew, registers on port paths
-     - 23.6 ps at SS (limit 38.5 ps)
+     - 23.6 ps at SS (limit 42.1 ps at 1.188 GHz, 38.5 ps at 1.30 GHz)
    * - workload power at TT
-     - 45.8 mW (estimate), section "Release 2.1"
+     - 41.9 mW at 1.188 GHz, 45.8 mW at 1.30 GHz (estimate), section "Release 2.2"
 
 Pins
 ====
@@ -104,7 +110,7 @@ neighbor's 340 ps and 420 ps input budgets and 340 ps output budget are measured
 reaches the registers, that is from the pin arrival plus the insertion delay below.
 They assume that the registers on port paths lie within 30 ps of that mean at every corner.
 
-.. list-table:: Clock insertion delay, mean arrival at the port registers, from which the port budgets count (run 10)
+.. list-table:: Clock insertion delay, mean arrival at the port registers, from which the port budgets count (run 11, both clocks)
    :header-rows: 1
 
    * - clock
@@ -114,7 +120,7 @@ They assume that the registers on port paths lie within 30 ps of that mean at ev
      - TT
      - FF
    * - ``clk_core``
-     - 769.23 ps
+     - 841.75 ps in the chip, 769.23 ps in the faster grade
      - 10 ns
      - 227.9 ps
      - 175.8 ps
@@ -149,7 +155,7 @@ its minimum length (the specification, section "Resets").
      - minimum length
      - alone, it
    * - ``rst_core_n``
-     - 16 clk_core cycles (12.3 ns)
+     - 16 clk_core cycles (13.5 ns at 1.188 GHz, 12.3 ns at 1.30 GHz)
      - clears the datapath, every queue, the core registers and the core side of the register bridge,
        holds every ready output and ``pred_valid`` low, and has the AHB slave answer every transfer
        with ERROR; the neighbor restarts its streams with a new descriptor
@@ -192,6 +198,8 @@ Both modes set 5% on-chip variation on cells and nets, and 10% on the RAMs, whic
 only.
 The exceptions below are all that the constraints set, and each stands in the SDC with its reason beside
 it.
+The bounds of one clk_core period are 841.75 ps in the views of the chip's clock and 769.23 ps in those
+of the faster grade, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -206,17 +214,18 @@ it.
      - shift
      - test mode bypasses the reset synchronizers and opens every clock gate, and every scan flop takes
        its scan input
-   * - ``set_max_delay 769.23 -ignore_clock_latency`` from ``rst_core_n`` and ``rst_fabric_n``
+   * - ``set_max_delay`` of one clk_core period, ``-ignore_clock_latency``, from ``rst_core_n`` and
+       ``rst_fabric_n``
      - func
      - the reset pins are asynchronous and reach only the first stages of their synchronizers
    * - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_fabric_n``
      - func
      - a synchronizer input has no hold relation to its clock
-   * - ``set_max_delay 769.23 -ignore_clock_latency`` from clk_fabric to clk_core
+   * - ``set_max_delay`` of one clk_core period, ``-ignore_clock_latency``, from clk_fabric to clk_core
      - func, shift
      - the request synchronizer and the held address and write data, which are stable while the core
        captures them
-   * - ``set_max_delay 769.23 -ignore_clock_latency`` from clk_core to clk_fabric
+   * - ``set_max_delay`` of one clk_core period, ``-ignore_clock_latency``, from clk_core to clk_fabric
      - func, shift
      - the acknowledge and reset-state synchronizers and the held read data
    * - ``set_false_path -hold`` between the two clocks, both ways
@@ -267,26 +276,26 @@ The target fails if a view does not read or breaks its check.
        (``flow/abstract.tcl``)
      - linked against the kit's LEF and Liberty
    * - Liberty
-     - ``osmanthus_mhp_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one timing session per corner on the extracted layout with propagated clocks, from the functional
-       constraints without their input drivers (``flow/timing_views.tcl``)
-     - beside the kit's Liberty of the same corner, on a top that holds the macro, with its pins
-       compared to the LEF's
+     - ``osmanthus_mhp_CLOCK_SS.lib``, ``_TT.lib``, ``_FF.lib`` for each clock, ``CLOCK`` being
+       ``1188mhz`` or ``1300mhz``
+     - one timing session per clock and corner on the extracted layout with propagated clocks, from the
+       functional constraints at that clock without their input drivers (``flow/timing_views.tcl``)
+     - the three corners of one clock beside the kit's Liberty of each corner, on a top that holds the
+       macro, with its pins compared to the LEF's
    * - SPEF
      - ``osmanthus_mhp_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - extracted in the same session as each Liberty view; the kit has one set of extraction rules, so
-       the three agree
-     - read into that session before the Liberty view is written
+     - extracted from the final database in one session per corner; the kit has one set of extraction
+       rules, so the three agree, and both clocks' Liberty views read them
+     - read into each Liberty view's session before the view is written
    * - SDC
-     - ``osmanthus_mhp_func_SS.sdc``, ``_func_TT.sdc``, ``_func_FF.sdc``, ``_shift_SS.sdc``,
-       ``_shift_TT.sdc``, ``_shift_FF.sdc``
-     - the signed-off constraints evaluated on the final layout in one session for each mode and
-       corner, with that corner's libraries alone and the parasitics that sign-off extracts from the
-       final DEF (``flow/view_parasitics.tcl``), and written with every list and clock reference
-       resolved and the comments kept (``flow/sdc_views.tcl``)
-     - on the linked netlist with every warning counted, then compared with the constraints that the
-       signed-off files set on the layout at that corner, and after sign-off against its reference
-       registers (``make views-budgets``)
+     - ``osmanthus_mhp_CLOCK_MODE_CORNER.sdc``, for each clock, mode (``func``, ``shift``) and corner
+     - the signed-off constraints at that clock evaluated on the final layout in one session for each
+       mode and corner, with that corner's libraries alone and the parasitics that sign-off extracts
+       from the final DEF (``flow/view_parasitics.tcl``), and written with every list and clock
+       reference resolved and the comments kept (``flow/sdc_views.tcl``)
+     - on the linked netlist with every warning counted and compared with the constraints that its
+       session applied, then after sign-off against the constraints and reference registers of that
+       clock's sign-off run (``make views-budgets LEVEL=...``)
    * - scan listing
      - ``osmanthus_mhp.scan``
      - traced from the final netlist (``scripts/scan_chains.py``): each chain's ports, clock, length and
@@ -312,8 +321,9 @@ internal checks can only be tighter than sign-off's.
 Constraints by corner
 ---------------------
 
-A chip times each corner and mode with its own file, ``osmanthus_mhp_func_SS.sdc`` for the functional
-mode at SS, ``osmanthus_mhp_shift_FF.sdc`` for scan shift at FF, and so on.
+A chip times each corner and mode with its own file, ``osmanthus_mhp_1188mhz_func_SS.sdc`` for the
+functional mode at SS at the chip's clock, ``osmanthus_mhp_1188mhz_shift_FF.sdc`` for scan shift at FF,
+and so on.
 The port budgets of a file count from one reference register for each clock, the register nearest the
 mean clock arrival at that file's corner.
 Sign-off reads the constraints one corner at a time and picks this register again at each corner, and
@@ -324,8 +334,10 @@ Each file is resolved with its corner's libraries alone and on the parasitics th
 and its header lists each reference register with the clock arrival there in ps.
 Where several registers lie equally near the mean, the file may name another register than sign-off,
 whose clock arrives at sign-off within 1 ps of sign-off's own.
-``make views-budgets`` runs after the sign-off command and fails where a file's reference register or its
-clock arrival lies more than 1 ps from sign-off's at that corner.
+``make views-budgets`` runs after the sign-off command of a level and fails where a file's reference
+register or its clock arrival lies more than 1 ps from sign-off's at that corner.
+It also fails where a file's clock periods or ``set_max_delay`` bounds differ by more than 0.01 ps from
+the constraints that sign-off read at that level, so a file of the other clock cannot pass for it.
 The files read in any SDC reader without files of the sign-off installation.
 
 The core stands inside the die (release figures above), so the rails, the strap ends, their vias
@@ -384,6 +396,93 @@ The checks to run again are equivalence of the changed netlist with the changed 
 every corner in both modes with the changed leaf nets, the scan shift simulation, and the test notes.
 A spare flip-flop is no scan flop, so the faults of the logic that only it observes are lost to test,
 and the test coverage is stated again for the changed layout.
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1's layout, unchanged, signed off at the chip's clock of 1.188 GHz beside the
+1.30 GHz grade.
+The final DEF is run 10's byte for byte (``make same-layout``), so the GDS, the LEF, the netlist, the
+SPEF, the scan and spare listings and the pin-order file are release 2.1's, and so are the outline,
+the pins, the register map and ``ID``.
+The timing views are written for each clock and named by it.
+
+.. list-table:: Hand-off views by clock
+   :header-rows: 1
+
+   * - view
+     - chip, 1.188 GHz
+     - faster grade, 1.30 GHz
+   * - Liberty
+     - ``osmanthus_mhp_1188mhz_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``osmanthus_mhp_1300mhz_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - SDC, functional mode
+     - ``osmanthus_mhp_1188mhz_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+     - ``osmanthus_mhp_1300mhz_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+   * - SDC, scan shift
+     - ``osmanthus_mhp_1188mhz_shift_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+     - ``osmanthus_mhp_1300mhz_shift_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+   * - signed off by
+     - ``signoff/osmanthus_mhp.toml``, on the requirements' limits
+     - ``signoff/osmanthus_mhp_1300.toml``, on the grade's limits
+   * - GDS, LEF, netlist, SPEF, scan and spare listings
+     - the same files for both clocks
+     - the same files for both clocks
+
+The constraint views of the two clocks differ in ``clk_core``'s period and in the bounds of one
+``clk_core`` period on the reset pins and the register bridge (section "Timing exceptions").
+The port budgets, the reference registers and the clock uncertainties are the same at both clocks,
+because the budgets are absolute and the clock trees are the same.
+The Liberty views of the two clocks hold the same arcs and differ in their library name, apart from a
+rounding of 0.1 fs in ``clk_core``'s minimum period (747.76 ps at SS).
+``make views-budgets LEVEL=osmanthus_mhp`` holds each view of the chip's clock, and
+``LEVEL=osmanthus_mhp_1300`` each view of the grade, to the clock periods, bounds and reference registers of that clock's sign-off
+run, so a view of one clock fails when it is used at the other.
+
+The workload power falls with the clock, and the figures below are estimates for the locked workload
+at TT, with the RAMs' typical-only Liberty and the stated RAM power of each level's limits (3.5 mW and
+1.5 mW at 1.188 GHz, scaled with the clock to 3.83 mW and 1.65 mW at 1.30 GHz).
+The testbench rounds its half period to 1 ps, so the workload runs at 842 ps and 770 ps, which the
+power check accepts against the signed-off periods.
+The kit's RAM Liberty charges a clock edge in full with the enable low (section "Release 2.1").
+
+.. list-table:: Workload power at TT and static IR drop at each clock (run 11, ``make power-breakdown``, estimate)
+   :header-rows: 1
+
+   * - figure
+     - 1.188 GHz
+     - 1.30 GHz
+   * - workload power at TT
+     - 41.9 mW
+     - 45.8 mW
+   * - stated RAM power, added to the six RAMs
+     - 17.0 mW
+     - 18.6 mW
+   * - RAM clock pins, data pins and leakage
+     - 5.4 mW
+     - 5.8 mW
+   * - registers
+     - 8.6 mW
+     - 9.4 mW
+   * - clock gates and clock tree
+     - 5.3 mW
+     - 5.8 mW
+   * - combinational logic
+     - 5.4 mW
+     - 5.9 mW
+   * - of which leakage, cells and RAMs
+     - 0.93 mW
+     - 0.93 mW
+   * - macro drop on VDD, planned at most 1.0%
+     - 0.79% (5.52 mV)
+     - 0.86% (6.03 mV)
+   * - macro drop on VSS, planned at most 1.0%
+     - 0.82% (5.75 mV)
+     - 0.90% (6.29 mV)
+
+At the chip's clock the macro takes at most 0.82% of the 2% drop limit, which leaves 1.18% to the chip
+grid.
+A chip that runs the faster grade budgets for the 1.30 GHz column and leaves 1.10% to its grid.
 
 Release 2.1
 ===========

@@ -318,7 +318,7 @@ Scan, test, clocks and resets
    * - ``clk_core``
      - in
      - 1
-     - core clock, 769.23 ps (1.30 GHz, release 2.0), 841.75 ps up to release 1.2
+     - core clock, 841.75 ps (1.188 GHz) in the chip, 769.23 ps (1.30 GHz) in the faster grade
    * - ``rst_core_n``
      - in
      - 1

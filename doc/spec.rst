@@ -7,12 +7,14 @@ For each block it fits a local illumination compensation (LIC) model per referen
 templates, applies it to the L0 and L1 prediction samples, forms the weighted bi-prediction, blends up to
 two extra hypotheses over an intermediate buffer, and sends 10-bit prediction samples to the
 reconstruction partition.
-The block is one flat ASAP7 hard macro, top module ``osmanthus_mhp``, clocked by ``clk_core`` at
-1.30 GHz (769.23 ps) and by ``clk_fabric`` at 400 MHz for its AHB-Lite register port.
-This is release 2.1, the faster speed grade with clock gates on its RAM clocks and on rarely loaded
-register banks for power, a drop-in for release 2.0, which laid the grade out anew with the function of
-release 1.2.
-Releases 1.0 to 1.2 run ``clk_core`` at 1.188 GHz (841.75 ps).
+The block is one flat ASAP7 hard macro, top module ``osmanthus_mhp``, clocked by ``clk_core`` and by
+``clk_fabric`` at 400 MHz for its AHB-Lite register port.
+The chip runs ``clk_core`` at 1.188 GHz (841.75 ps), half the 8K60 raster pixel clock, and the faster
+speed grade at 1.30 GHz (769.23 ps).
+This is release 2.2, the layout of release 2.1 signed off at both clocks.
+Release 2.1 added clock gates on the RAM clocks and on rarely loaded register banks for power, as a
+drop-in for release 2.0, which laid the grade out anew with the function of release 1.2.
+Releases 1.0 to 1.2 were laid out and signed off at 1.188 GHz, releases 2.0 and 2.1 at 1.30 GHz.
 
 The ports, registers and the outcome of colliding requests are given in the interface description.
 This document gives the function, the arithmetic, the sequencing, the resets and the physical plan.
@@ -21,9 +23,10 @@ Sizes
 =====
 
 ``LANES`` is the number of samples processed per cycle.
-It is 8, which gives 8 x 1.30 = 10.4 Gsamples/s against the 2.99 Gsamples/s of 8K60 4:2:0
-(7680 x 4320 x 1.5 x 60), enough for three passes over every sample.
-Three passes need 8.97 Gsamples/s, which leaves 16% headroom (6% at the 1.188 GHz of release 1.2).
+It is 8, which gives 8 x 1.188 = 9.5 Gsamples/s at the chip's clock against the 2.99 Gsamples/s of
+8K60 4:2:0 (7680 x 4320 x 1.5 x 60), enough for three passes over every sample.
+Three passes need 8.97 Gsamples/s, which leaves 6% headroom at 1.188 GHz and 16% at the 1.30 GHz grade
+(10.4 Gsamples/s).
 
 .. list-table::
    :header-rows: 1
@@ -315,12 +318,15 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - period
+     - period, chip
+     - period, faster grade
      - drives
    * - ``clk_core``
-     - 769.23 ps (841.75 ps up to release 1.2)
+     - 841.75 ps (1.188 GHz)
+     - 769.23 ps (1.30 GHz)
      - everything but the AHB slave and the fabric side of the register bridge
    * - ``clk_fabric``
+     - 2.5 ns
      - 2.5 ns
      - the AHB slave and the fabric side of the register bridge
 
@@ -358,7 +364,7 @@ No transfer completes on an edge at which the domain is in reset.
      - minimum length
      - clears
    * - ``rst_core_n``
-     - 16 clk_core cycles (12.3 ns)
+     - 16 clk_core cycles (13.5 ns at 1.188 GHz, 12.3 ns at 1.30 GHz)
      - the whole datapath, every queue, the core registers and the core side of the bridge
    * - ``rst_fabric_n``
      - 4 clk_fabric cycles (10 ns)

@@ -107,6 +107,26 @@ The first beat is checked bit for bit, and both bi-prediction weights are nonzer
 so a lane that had kept an old scale or offset of either list would show in the beat, unless the old
 and the new value happen to be equal.
 
+Clocks
+======
+
+The testbench runs ``clk_core`` at the period that the sign-off level's design description gives it
+(``+period_ns``) and ``clk_fabric`` at 2.5 ns.
+The sign-off command therefore runs every testbench run, the gate-level runs, coverage, mutants and
+the power workload at both clocks, 841.75 ps at the chip's level (``signoff/osmanthus_mhp.toml``) and
+769.23 ps at the faster grade's (``signoff/osmanthus_mhp_1300.toml``).
+The reset rules in traffic (``make reset-sim LEVEL=...``) take the period from the same description.
+Up to release 2.1 they ran at the testbench's default of 841.75 ps at the grade too.
+The four-state reset simulation without traffic keeps its own clocks of 842 ps and 2.5 ns at both levels,
+because it checks only that no control output is unknown after a reset.
+
+The faults of the checks that read a clock are planted at both levels, the others at the grade's, on the
+same build.
+The fault ``phase_from_time_product`` is planted at the grade's level alone.
+Release 1.2's testbench took its phase in that way and passed at 841.75 ps (section "Sign-off
+simulator and the write sweep"), so the fault cannot be expected to fail the testbench at the chip's clock, and it was not
+tried there.
+
 Resets
 ======
 
@@ -205,10 +225,23 @@ Own checks
        latency reports and malformed descriptors one cycle before, in and one cycle after that cycle
      - ``regs-edge``
      - ``CTRL.CLEAR`` taking effect a cycle after the write (fault ``ctrl_clear_late``)
-   * - the abstract of release 2.0 against release 1.2's: macro size, and every pin's direction, use,
+   * - the abstract against release 2.0's: macro size, and every pin's direction, use,
        layer and shapes
      - ``same-abstract``
      - a LEF with ``desc_ready`` moved 0.144 um along the north edge (fault ``moved_pin``)
+   * - each constraint view of a clock against that clock's sign-off run: the reference register and
+       its clock arrival within 1 ps, and every clock period and ``set_max_delay`` bound within 0.01 ps
+     - ``views-budgets LEVEL=...``, at both levels
+     - a functional view at FF that is the SS one (fault ``budgets_at_wrong_corner``), and the grade's
+       functional view at SS in place of the chip clock's (fault ``grade_view_at_chip_clock``)
+   * - the final DEF against release 2.1's, by its SHA-256
+     - ``same-layout``
+     - a DEF with one slice register moved (fault ``changed_final_def``)
+   * - each level's modes giving one clk_core period, and its design description equal to
+       ``design.json`` with that period
+     - ``level-descriptions`` (tests in ``ci-pytest``)
+     - a chip description with another bench time-out (fault ``drifted_chip_description``), one with
+       the grade's period, and modes that give two periods
    * - workload power of a sign-off run by class, by unit and by clock gate (enable duty and passed
        edges), with the total held to the run's report
      - ``power-breakdown`` (tests in ``ci-pytest``)

@@ -180,6 +180,17 @@ Slack is at the slow corner in ps; hold is at the fast corner once a clock tree 
      - 0
      - 0
      - 13,526
+   * - 11
+     - 8bf2dd7, faults mended at 732b7bb
+     - release 2.2, run 10's layout rebuilt from synthesis (same final DEF); the grade's sign-off PASS,
+       the chip clock's sign-off FAIL on a fault entry that the command does not take (goals), all else
+       passed, its faults 7 of 7 after the fix; power 41.9 mW at 1.188 GHz
+     - +102.6 at 1.188 GHz, +30.1 at 1.30 GHz
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 13,526
 
 Releases
 ========

@@ -1,20 +1,20 @@
 name,figure,value
 osmanthus_mhp,bench_cycles,12301
 osmanthus_mhp,bench_samples_per_cycle,7.992
-osmanthus_mhp,bench_template_latency_max,16
-osmanthus_mhp,cell_area_um2,7409.67
+osmanthus_mhp,bench_template_latency_max,17
+osmanthus_mhp,cell_area_um2,7346.58
 osmanthus_mhp,core_area_um2,22375.6
 osmanthus_mhp,die_area_um2,22535.8
 osmanthus_mhp,excepted_endpoints,298
 osmanthus_mhp,exceptions,14
-osmanthus_mhp,hold_slack_ns,0.008054
+osmanthus_mhp,hold_slack_ns,0.008236
 osmanthus_mhp,max_delays_ns,0.84175
 osmanthus_mhp,period_ns,0.84175
-osmanthus_mhp,power_mw,63.4919
-osmanthus_mhp,setup_slack_ns,0.038658
-osmanthus_mhp,synth_cells,38103
-osmanthus_mhp,timed_endpoints,40973
-osmanthus_mhp,wire_length_um,347025
+osmanthus_mhp,power_mw,41.9254
+osmanthus_mhp,setup_slack_ns,0.102583
+osmanthus_mhp,synth_cells,37630
+osmanthus_mhp,timed_endpoints,41547
+osmanthus_mhp,wire_length_um,356599
 osmanthus_mhp_1300,bench_cycles,12301
 osmanthus_mhp_1300,bench_samples_per_cycle,7.992
 osmanthus_mhp_1300,bench_template_latency_max,17
