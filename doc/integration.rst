@@ -10,7 +10,7 @@ It is supplied through its M9 straps.
 The chip clocks ``clk_core`` at 1.188 GHz (841.75 ps), and the faster speed grade at 1.30 GHz
 (769.23 ps).
 Release 2.2 is the layout of release 2.1, unchanged, signed off at both clocks, with hand-off timing
-views for each (section "Release 2.2").
+views for each (section "Release 2.2"), and commit ``abf87d6`` rebuilds it.
 Release 2.1 is the layout of run 10, laid out at the 1.30 GHz grade with its workload power cut by
 clock gating, as a drop-in for release 2.0 (section "Release 2.1").
 Release 2.0, the layout of run 09, has the function and register map of release 1.2 and was laid out

@@ -3,7 +3,7 @@ Run 11: release 2.2, release 2.1's layout at the chip's clock too
 ===================================================================
 
 Commit: ``8bf2dd7``, the faults of the chip clock's level mended at ``732b7bb``; layout of ``3367759``
-(release 2.1).
+(release 2.1); the release rebuilt by a clean ``make signoff`` of ``abf87d6``.
 Stage reached: synthesis to GDS again from a changed constraint source, the hand-off views of both
 clocks with their read-back, and the whole sign-off run of both levels side by side
 (``make signoff`` with ``--record``) with the project's own checks.
@@ -196,7 +196,23 @@ Release 2.1's record gives release 2.1's path in full.
 Release run
 ===========
 
-To be run from a clean clone once this record is committed.
+A ``make signoff`` with ``SIGNOFF_ARGS=--release`` from a clean clone of ``abf87d6``, with an empty HOME
+and the locked files beside it, rebuilt every stage from synthesis in the clone's own build folder and
+took 43 minutes, while ``make ci`` ran beside it.
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 1207 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS osmanthus_mhp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  faults       24 of 24 items passed, 567 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS osmanthus_mhp_1300: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The final DEF was run 10's (``make same-layout``), and every own check passed: the six that read the
+layout once, and ``reset-sim``, ``targets`` and ``views-budgets`` at each level.
+``make ci`` through ``.ci/run`` passed 11 of 11 in a fresh clone of ``abf87d6`` with an empty HOME and
+a bare environment, in 11 minutes beside the release run.
 
 Not run
 =======

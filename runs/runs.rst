@@ -232,3 +232,8 @@ To build a release again, check out the second commit and run ``make signoff``.
      - ``3367759``
      - ``46c31c6``
      - SIGNOFF PASS, with the release bars
+   * - 2.2
+     - 11 (`record <11_release_2_2.rst>`__)
+     - ``3367759``, release 2.1's
+     - ``abf87d6``
+     - SIGNOFF PASS at both clocks, with the release bars
