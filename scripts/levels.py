@@ -69,7 +69,7 @@ def as_text(description):
     return json.dumps(description, indent=2) + "\n"
 
 
-def load_json(path):
+def read_text(path):
     try:
         with open(path) as handle:
             return handle.read()
@@ -78,7 +78,7 @@ def load_json(path):
 
 
 def describe(args):
-    base = json.loads(load_json(args.base))
+    base = json.loads(read_text(args.base))
     text = as_text(description_at(base, limit_period_ns(args.limits)))
     with open(args.out, "w") as handle:
         handle.write(text)
@@ -86,7 +86,7 @@ def describe(args):
 
 
 def check(args):
-    base = json.loads(load_json(args.base))
+    base = json.loads(read_text(args.base))
     passed = True
     for config_path in args.configs:
         config, periods = mode_periods(config_path)
@@ -97,7 +97,7 @@ def check(args):
         if not path:
             failures.append("no design description")
         else:
-            text = load_json(path)
+            text = read_text(path)
             expected = as_text(description_at(base, round(func / 1000.0, 6)))
             described = json.loads(text)
             if described != json.loads(expected):
@@ -139,7 +139,7 @@ def main():
             period(args)
         elif not check(args):
             sys.exit(1)
-    except LevelError as error:
+    except (LevelError, json.JSONDecodeError) as error:
         print(f"LEVELS FAIL {error}")
         sys.exit(1)
 
