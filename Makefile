@@ -72,7 +72,7 @@ STAGE_SCRIPTS := floorplan pdn scan_swap slice_place global_place scan_stitch de
     cts global_route detail_route eco fill
 VIEW_SCRIPTS := flow/gds.py flow/abstract.tcl flow/timing_views.tcl flow/view_parasitics.tcl flow/sdc_views.tcl \
     flow/spare_listing.tcl flow/read_views.tcl flow/read_gds.py scripts/scan_chains.py
-CHECK_SCRIPTS := flow/check_layout.tcl scripts/check_floorplan.py scripts/abstract_pins.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
+CHECK_SCRIPTS := flow/check_layout.tcl scripts/levels.py scripts/check_floorplan.py scripts/abstract_pins.py scripts/check_targets.py scripts/scan_sim.py scripts/reset_sim.py scripts/remove_outputs.py
 REPORT_SCRIPTS := flow/hold_breakdown.tcl flow/path_trace.tcl flow/picture.py flow/census.tcl
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS:%=flow/%.tcl) $(VIEW_SCRIPTS) $(CHECK_SCRIPTS) $(REPORT_SCRIPTS),$(shell find flow scripts -type f -not -path '*/__pycache__/*' 2>/dev/null))
 
