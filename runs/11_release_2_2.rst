@@ -214,6 +214,10 @@ layout once, and ``reset-sim``, ``targets`` and ``views-budgets`` at each level.
 ``make ci`` through ``.ci/run`` passed 11 of 11 in a fresh clone of ``abf87d6`` with an empty HOME and
 a bare environment, in 11 minutes beside the release run.
 
+After the release commit, ``scripts/levels.py`` gained a plain failure line for an unreadable
+description and left the flow's shared inputs for the check scripts (``6599c40``), which changed every
+stage's stamp; the flow rebuilt from synthesis there gave run 10's final DEF again.
+
 Not run
 =======
 
