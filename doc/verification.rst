@@ -176,11 +176,20 @@ checkers bound into every clock gate of the core (``tb/reset_rules.sv``).
 The four-state reset simulation applies them without stream traffic, and ``make reset-sim`` also
 compiles them with the testbench in ``test=core_reset``, ``test=fabric_reset`` and ``test=reset_min``,
 from an unknown and from a random start, armed from the first reset on.
-In traffic every gate enable but the input ports', most of them pipeline valids, must stay low after a
-core reset until a stream transfer enters the core or a register access is made on the AHB port, and a
-gate may open outside a reset only in a cycle whose enable it latched high.
-The register access ends that quiet run from release 2.1, because the register file's registers load
-through gates of their own.
+After a core reset every gate enable but the input ports', most of them pipeline valids, must stay low
+until a stream transfer enters the core, and a gate may open outside a reset only in a cycle whose
+enable it latched high.
+The four gates of the register file (``u_regs``) load with a register write, so for them a write that
+the core receives (``reg_access`` and ``reg_write`` at a core edge) also ends the quiet run, from the
+edge that takes it; a register read, or an access that the core never receives, ends no quiet run.
+Each run reports the core cycles after a release on which the quiet rule was judged, and
+``make reset-sim`` fails a run that judged none.
+At 841.75 ps these are 195 cycles in the four-state reset simulation, and 19, 15 and 11,878 in
+``test=core_reset``, ``test=fabric_reset`` and ``test=reset_min`` (from either start); at 769.23 ps
+195, 21, 18 and 12,674 (``make reset-sim`` at each level; run 11's record, section "Quiet rule of the
+register file's gates").
+The fault ``solver_gate_after_read`` opens the parameter solver's block gate three core cycles after
+each register read; it fails the four-state reset simulation and ``test=reset_min`` at both levels.
 No rule fired in traffic on the RTL of release 1.1 or 1.2 (14 core and 70 fabric resets in traffic
 over the four runs), and the lane and blend faults of the own checks below fail the traffic runs too.
 On the RTL of release 2.1, with its 223 gates, no rule fires in the three reset runs, and the gate
@@ -202,12 +211,13 @@ Own checks
      - a netlist with one chain's scan input crossed to another chain, and one with a spare flop
        clocked from ``clk_core``
    * - no control output unknown after each reset at its minimum length, four-state, from an unknown
-       start; every clock gate open in each cycle of the core reset, and after it, with no transfer or
-       register access, closed with its enable low, except the gates of the input port registers
+       start; every clock gate open in each cycle of the core reset, and after it, with no stream
+       transfer, closed with its enable low, except the gates of the input port registers and, once the
+       core has received a register write, those of the register file
      - ``reset-sim`` (and the same rules in the three reset runs of the testbench, in traffic)
      - an AHB slave whose ``hreadyout`` register has no reset; lane stage valids that reset to 1 or lose
        their reset; a lane gate that is always open; a blend read gate that is closed in reset or opens in
-       every cycle
+       every cycle; a solver gate that opens three core cycles after a register read
    * - SLVT share, outline and starting utilization, template latency
      - ``targets``
      - an all-SLVT netlist, a tall outline, a larger die, a 25-cycle latency

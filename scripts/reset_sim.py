@@ -21,8 +21,9 @@ TRAFFIC_RUNS = [
 ]
 
 FAULT = re.compile(r"\d+\.\d+ ns \S+: ")
-SUMMARY = re.compile(r"reset rules: (\d+) clock gates, (\d+) core resets \((\d+) in traffic\), (\d+) fabric resets "
-                     r"\((\d+) in traffic\), (\d+) stream transfers, (\d+) faults$")
+SUMMARY = re.compile(r"reset rules: (\d+) clock gates \((\d+) in the register file\), (\d+) core resets \((\d+) in traffic\), "
+                     r"(\d+) fabric resets \((\d+) in traffic\), (\d+) stream transfers, (\d+) quiet core cycles "
+                     r"\((\d+) in the register file\), (\d+) faults$")
 
 
 def simulate(command, file_list, extra, log_path, timeout):
@@ -58,6 +59,13 @@ def reset_x(args, models, rtl):
         print(line)
 
     passed = status == 0 and any(line.strip() == "RESET PASS" for line in lines)
+    summaries = [SUMMARY.match(line.strip()) for line in lines if line.startswith("reset rules:")]
+    if len(summaries) != 1 or summaries[0] is None:
+        print("reset simulation: no reset rules summary")
+        passed = False
+    elif int(summaries[0].group(8)) == 0:
+        print("reset simulation: no quiet core cycle judged")
+        passed = False
     print("reset simulation:", "PASS" if passed else f"FAIL (exit {status}, see {log_path})")
     return passed
 
@@ -76,9 +84,14 @@ def judge(status, lines, wanted):
     if len(summaries) != 1 or summaries[0] is None:
         reasons.append("no reset rules summary")
         return reasons, None
-    gates, core, core_traffic, fabric, fabric_traffic, transfers, faults = map(int, summaries[0].groups())
+    (gates, register_gates, core, core_traffic, fabric, fabric_traffic, transfers, quiet, register_quiet,
+     faults) = map(int, summaries[0].groups())
     if gates == 0:
         reasons.append("no clock gate watched")
+    if register_gates == 0 or register_gates == gates:
+        reasons.append(f"{register_gates} of {gates} gates in the register file")
+    if quiet == 0:
+        reasons.append("no quiet core cycle judged")
     if faults:
         reasons.append(f"{faults} rule faults")
     if transfers == 0:
@@ -87,7 +100,7 @@ def judge(status, lines, wanted):
     for domain, least in wanted.items():
         if in_traffic[domain] < least:
             reasons.append(f"{in_traffic[domain]} {domain} resets in traffic")
-    return reasons, (gates, core, core_traffic, fabric, fabric_traffic, transfers, faults)
+    return reasons, (gates, core, core_traffic, fabric, fabric_traffic, transfers, quiet, register_quiet, faults)
 
 
 def traffic(args, models, rtl):
@@ -118,14 +131,16 @@ def traffic(args, models, rtl):
                 print(f"{name}: {line}")
         results.append((name, reasons, figures, seconds))
 
-    print(f"{'run':18} {'gates':>5} {'core':>9} {'fabric':>9} {'transfers':>9} {'faults':>6} {'s':>5}  result")
+    print(f"{'run':18} {'gates':>5} {'core':>9} {'fabric':>9} {'transfers':>9} {'quiet':>6} {'regs':>6} {'faults':>6} "
+          f"{'s':>5}  result")
     for name, reasons, figures, seconds in results:
         if figures:
-            gates, core, core_traffic, fabric, fabric_traffic, transfers, faults = figures
+            gates, core, core_traffic, fabric, fabric_traffic, transfers, quiet, register_quiet, faults = figures
             print(f"{name:18} {gates:5} {core:4} ({core_traffic:2}) {fabric:4} ({fabric_traffic:2}) {transfers:9} "
-                  f"{faults:6} {seconds:5.1f}  {'PASS' if not reasons else 'FAIL: ' + ', '.join(reasons)}")
+                  f"{quiet:6} {register_quiet:6} {faults:6} {seconds:5.1f}  "
+                  f"{'PASS' if not reasons else 'FAIL: ' + ', '.join(reasons)}")
         else:
-            print(f"{name:18} {'':43} {seconds:5.1f}  FAIL: {', '.join(reasons)}")
+            print(f"{name:18} {'':57} {seconds:5.1f}  FAIL: {', '.join(reasons)}")
     passed = all(not reasons for _, reasons, _, _ in results)
     total = sum(seconds for _, _, _, seconds in results)
     print(f"reset rules in traffic: {'PASS' if passed else 'FAIL'} in {total:.1f} s (logs in {args.out})")

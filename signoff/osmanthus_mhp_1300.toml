@@ -90,6 +90,13 @@ patch = "tests/faults/blend_read_capture_load.patch"
 command = "make reset-sim LEVEL=osmanthus_mhp_1300"
 says = "enable 1 after the reset with no transfer"
 
+# a gate enable raised a few core cycles after a register read that follows a core reset: the read
+# loads no register, so it does not end the quiet run of a gate outside the register file
+[[fault]]
+patch = "tests/faults/solver_gate_after_read.patch"
+command = "make reset-sim LEVEL=osmanthus_mhp_1300"
+says = "enable 1 after the reset with no transfer"
+
 [[fault]]
 patch = "tests/faults/ahb_hreadyout_reset.patch"
 command = "make reset-sim LEVEL=osmanthus_mhp_1300"

@@ -5,6 +5,7 @@ package reset_rules;
   localparam int MAX_REPORTS = 10;
 
   int gates_watched = 0;
+  int register_gates_watched = 0;
   int faults = 0;
 
   function automatic void fault(string place, string what);
@@ -30,9 +31,8 @@ module reset_rules_domain (
   input logic rectpl_ready,
   input logic desc_valid,
   input logic desc_ready,
-  input logic ahb_hsel,
-  input logic [1:0] ahb_htrans,
-  input logic ahb_hready
+  input logic reg_access,
+  input logic reg_write
 );
 
   // synchronized resets as the pins give them, independent of the design's synchronizers
@@ -44,30 +44,26 @@ module reset_rules_domain (
   logic fabric_reset_before = 1'b0;
 
   // quiet runs from each reset edge of the core until a stream transfer enters it, and a reset that
-  // starts outside it is one in traffic
+  // starts outside it is one in traffic. the register file's gates have a quiet run of their own, which a
+  // register write that the core receives ends too, since those gates open with a write
   logic core_armed = 1'b0;
   logic fabric_armed = 1'b0;
   logic core_quiet = 1'b0;
+  logic regs_quiet = 1'b0;
   int core_resets = 0;
   int core_resets_in_traffic = 0;
   int fabric_resets = 0;
   int fabric_resets_in_traffic = 0;
   int transfers = 0;
+  int quiet_cycles = 0;
+  int regs_quiet_cycles = 0;
 
   logic transfer;
+  logic write_received;
 
   assign transfer = (hyp_valid & hyp_ready) | (reftpl_valid & reftpl_ready) | (rectpl_valid & rectpl_ready)
                     | (desc_valid & desc_ready);
-
-  // a register access loads the register file, so it ends a quiet run too
-  int register_accesses = 0;
-  int register_accesses_seen = 0;
-
-  always @(posedge clk_fabric) begin
-    if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) begin
-      register_accesses++;
-    end
-  end
+  assign write_received = reg_access === 1'b1 && reg_write === 1'b1;
 
   always @(posedge clk_core) begin
     if (core_in_reset && !core_reset_before) begin
@@ -77,15 +73,26 @@ module reset_rules_domain (
     if (!core_in_reset && core_armed && transfer === 1'b1) begin
       transfers++;
     end
+    if (!core_in_reset && core_quiet) begin
+      quiet_cycles++;
+    end
+    if (!core_in_reset && regs_quiet && !write_received) begin
+      regs_quiet_cycles++;
+    end
     core_sync <= !rst_core_n;
     core_in_reset <= core_sync;
     core_reset_before <= core_in_reset;
     if (core_in_reset) begin
       core_armed <= 1'b1;
       core_quiet <= 1'b1;
-      register_accesses_seen <= register_accesses;
-    end else if (transfer === 1'b1 || register_accesses != register_accesses_seen) begin
-      core_quiet <= 1'b0;
+      regs_quiet <= 1'b1;
+    end else begin
+      if (transfer === 1'b1) begin
+        core_quiet <= 1'b0;
+      end
+      if (transfer === 1'b1 || write_received) begin
+        regs_quiet <= 1'b0;
+      end
     end
   end
 
@@ -110,9 +117,9 @@ module reset_rules_domain (
   end
 
   final begin
-    $display("reset rules: %0d clock gates, %0d core resets (%0d in traffic), %0d fabric resets (%0d in traffic), %0d stream transfers, %0d faults",
-             reset_rules::gates_watched, core_resets, core_resets_in_traffic, fabric_resets, fabric_resets_in_traffic,
-             transfers, reset_rules::faults);
+    $display("reset rules: %0d clock gates (%0d in the register file), %0d core resets (%0d in traffic), %0d fabric resets (%0d in traffic), %0d stream transfers, %0d quiet core cycles (%0d in the register file), %0d faults",
+             reset_rules::gates_watched, reset_rules::register_gates_watched, core_resets, core_resets_in_traffic,
+             fabric_resets, fabric_resets_in_traffic, transfers, quiet_cycles, regs_quiet_cycles, reset_rules::faults);
   end
 
 endmodule
@@ -128,6 +135,7 @@ module reset_rules_gate (
 
   string place = $sformatf("%m");
   logic input_port = 1'b0;
+  logic register_file = 1'b0;
   logic edge_armed = 1'b0;
   logic edge_reset = 1'b0;
   logic edge_quiet = 1'b0;
@@ -145,16 +153,20 @@ module reset_rules_gate (
     return 1'b0;
   endfunction
 
-  // input port registers load whenever their ready output is high
+  // input port registers load whenever their ready output is high, and the register file's registers
+  // load with a register write
   initial begin
     input_port = holds("u_lane.u_port_gate") || holds("u_ref_port_gate") || holds("u_rec_port_gate");
+    register_file = holds(".u_regs.");
     reset_rules::gates_watched++;
+    reset_rules::register_gates_watched += register_file;
   end
 
   always @(posedge clk) begin
     edge_reset = osmanthus_mhp.u_reset_rules.core_in_reset;
     edge_armed = osmanthus_mhp.u_reset_rules.core_armed || edge_reset;
-    edge_quiet = osmanthus_mhp.u_reset_rules.core_quiet;
+    edge_quiet = register_file ? osmanthus_mhp.u_reset_rules.regs_quiet && !osmanthus_mhp.u_reset_rules.write_received
+                               : osmanthus_mhp.u_reset_rules.core_quiet;
     edge_test = osmanthus_mhp.u_reset_rules.test_mode;
     edge_enable = enable;
   end
@@ -167,9 +179,10 @@ module reset_rules_gate (
     end
   end
 
-  // every gate is open at each reset edge. from a reset until a stream transfer or a register access
-  // enters the core, every enable but the input ports' is low and its gate closed, and outside a reset
-  // a gate opens only with its enable high. test mode forces every gate open, so its edges are not judged.
+  // every gate is open at each reset edge. from a reset until a stream transfer enters the core, every
+  // enable but the input ports' is low and its gate closed; a register write that the core receives also
+  // ends this for the register file's gates, from the edge that takes it. outside a reset a gate opens
+  // only with its enable high. test mode forces every gate open, so its edges are not judged.
   always @(negedge clk) begin
     if (edge_armed && edge_test === 1'b0) begin
       if (edge_reset && !pulsed) begin

@@ -89,7 +89,7 @@ power and IR drop) are estimates.
 | testbench | every run passes | 12 of 12 on the RTL; 12 of 12 on the synthesized and the final netlist, each from three random starts and from all ones | the same | bench, gatesim |
 | coverage | 90% of lines and branches | 100% lines (1,079), 99.4% branches (339 of 341) | the same | coverage |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control; four survivors, listed | the same four | mutants |
-| clock gates | every gate open in reset, closed with nothing to load | 223 gates watched in the four-state reset runs, no fault | the same, at 769.23 ps | `make reset-sim` |
+| clock gates | every gate open in reset, closed with nothing to load, and after a core reset closed until a stream transfer (the register file's four gates: or a register write that the core receives) | 223 gates watched in the four-state reset runs, no fault; the quiet rule judged on 195 cycles without traffic and 11,878 in `test=reset_min` | the same, at 769.23 ps; 195 and 12,674 cycles | `make reset-sim` |
 | lanes | 6 to 8 | 8 | | |
 | SLVT share | at most 32% of cells | 16.5% | | `make targets` |
 | outline | about 2:1, long edge north, 54% at the floorplan | 211.842 x 106.380 um, release 2.0's; 54.24% at the start | | goal, `make targets` |
