@@ -66,6 +66,8 @@ Every data input enters a register with no logic in front, and every output leav
      - lane ``i`` in ``10i+9 .. 10i``, 10-bit unsigned
 
 Beats of each stream belong to blocks in descriptor order.
+What a beat of one stream may wait for in another is given in the specification, section "Stream
+order"; a neighbor that holds a block's template beats behind its hypothesis beats stops the block.
 Predictions leave in block order and raster order within a block, one beat of eight samples per transfer.
 
 When ready is low
@@ -77,13 +79,15 @@ When ready is low
    * - port
      - ready is low when
    * - ``desc_ready``
-     - the descriptor queue and the port register hold four descriptors, ``CTRL.ENABLE`` is clear, the
+     - the descriptor queue is full (see Colliding requests for the count), ``CTRL.ENABLE`` is clear, the
        block is halted on a malformed descriptor (see Halt on a malformed descriptor), or the core is in
        reset
    * - ``reftpl_ready``
      - the template queue of either list is full (a block's reference template waits for space), the
        reference side is starting a block (one cycle between blocks), no LIC descriptor is waiting for a
-       reference template, the reference result queue is full, or the core is in reset
+       reference template, the reference result queue is full, or the core is in reset; space is counted
+       per word, and up to three words are read ahead out of the queue, so up to 131 reference beats of
+       blocks with N = 256 are accepted ahead of the reconstructed stream
    * - ``rectpl_ready``
      - the block's reference template is not complete, the beat is a block's last and the parameter set
        is still reserved by an earlier block, no LIC descriptor is waiting for a reconstructed template,
@@ -95,7 +99,9 @@ When ready is low
        decides ready
    * - ``hyp_ready``
      - the hypothesis queue behind the port register is full, or the core is in reset; with no beat
-       issued to the lanes it stays high for exactly four transfers after the queue was empty
+       issued to the lanes it stays high for exactly four transfers after the queue was empty; a beat
+       keeps its slot until the edge after its issue, so after a beat is held at issue ``hyp_ready`` can
+       be low for a cycle while three beats wait
    * - ``pred_valid``
      - the output queue is empty, or the core is in reset
 
@@ -114,10 +120,14 @@ Colliding requests
    * - a buffer word is due to be read and written in one cycle
      - the read is held for a cycle at issue; the data are unchanged, only the rate falls
    * - both template queues full
-     - ``reftpl_ready`` stays low until reconstructed beats free words; the reconstructed stream is
-       independent, so this cannot deadlock
+     - ``reftpl_ready`` stays low until reconstructed beats free words; the reconstructed template waits
+       for no reference beat of a later block (specification, section "Stream order"), so this cannot
+       deadlock
    * - descriptors ahead of templates and hypotheses
-     - up to four descriptors are accepted; each waits for its own beats
+     - up to six descriptors are accepted ahead of their beats: four in the descriptor queue, and the
+       current and next block, which the scheduler holds; a queue entry is also held until the template
+       side has taken or passed it, so only five are accepted when the first two both have LIC set;
+       each waits for its own beats
    * - reconstructed beats ahead of the block's reference template
      - not accepted until the block's reference template is complete
    * - hypotheses ahead of the block's parameters
@@ -293,7 +303,8 @@ transfer of the block's last prediction beat.
        cycle after the release
    * - ``CTRL.CLEAR`` in the cycle in which a block completes
      - the completion is counted after the clear: ``BLOCKS`` reads 1
-   * - ``CTRL.CLEAR`` in the cycle in which a template latency is reported
+   * - ``CTRL.CLEAR`` received at the edge at which ``LATENCY`` takes a block's value (the edge after the
+       shadow load)
      - ``LATENCY.MAX`` takes the new value
    * - any access while the core is in reset
      - ERROR response, no effect

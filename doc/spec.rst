@@ -119,8 +119,10 @@ A malformed descriptor is still processed, with ``wcode``, ``hcode`` and ``widx`
 ``tcode`` above 6 taken as 6, ``extra`` of 3 taken as 2, and reserved bits ignored.
 The first malformed descriptor after the ``ERROR`` register is cleared sets ``ERROR.DESC`` and records its
 tag and the error code of the interface description.
-This keeps the block in step with the neighbor, which sends beats for the block as it described it.
-Where the neighbor itself has fallen out of step, every later block is predicted from misaligned beats,
+The block takes beats for the descriptor with its fields replaced, which keeps it in step with a
+neighbor that sends beats for the block as the replaced fields describe it.
+Where the neighbor sends beats for other fields, or has itself fallen out of step, every later block is
+predicted from misaligned beats,
 so the firmware can set ``CTRL.HALT`` (from release 1.2) to stop the descriptor port at the first
 malformed descriptor.
 The port then accepts at most the descriptor at the next edge and nothing more until ``ERROR.DESC`` or
@@ -135,8 +137,24 @@ Stream order
 
 The neighbor sends every block's descriptor before any of the block's template or hypothesis beats,
 that is, no beat of a block is transferred on or before the edge that transfers its descriptor.
-After that the three streams (reference templates, reconstructed template, hypotheses) are independent
-of each other: no beat of one stream waits for a beat of another stream of a later block.
+After that the three streams (reference templates, reconstructed template, hypotheses) may run ahead of
+each other within these limits:
+
+* within a LIC block, the reference template waits for no reconstructed or hypothesis beat, and the
+  reconstructed template waits for no hypothesis beat;
+* no beat waits for a beat of a later block, or for a later block's descriptor to be accepted.
+
+The limits follow from the block's queues.
+The reference templates are queued in the template RAMs ahead of the reconstructed template, whose beats
+are not accepted until the block's reference template is complete, and the template latency is counted
+from the last reconstructed beat.
+A LIC block's passes run after its parameters are fitted, and the hypothesis queue holds four beats, so
+a neighbor that holds a block's template beats until its hypothesis beats have been transferred stops
+the block for good as soon as the block has more than four hypothesis beats.
+Pass 0 of a 64x64 block alone is 512 beats of 256 bits, as much as all four buffer RAMs hold, so no
+queue within the block's RAMs could take a block's hypotheses ahead of its templates.
+A descriptor can wait for earlier blocks' beats to free a place in the descriptor queue, which is why no
+beat may wait for a later block's descriptor.
 
 * A block with ``lic0`` or ``lic1`` set has ``N/4`` reference template beats and ``N/4`` reconstructed
   template beats. Each reference beat carries four samples of both lists, also when only one list has
@@ -184,7 +202,9 @@ Otherwise the division uses most-significant-one normalization and a 64-entry re
    R   = RECIP[idx],  RECIP[i] = floor((2^22 + 64 + i) / (2 * (64 + i)))   (32768 .. 16513)
    a   = min(127, max(-128, (M * R + 2^(k+9)) >> (k+10)))
 
-``RECIP[i]`` is 2^21 / (64 + i) rounded half up, so ``R / 2^(k+15)`` approximates ``1/D`` to about 1/128.
+``RECIP[i]`` is 2^21 / (64 + i) rounded half up, so ``R / 2^(k+15)`` approximates ``1/D`` to within
+1/64: the index keeps the seven bits of ``D`` from its leading one, so the error is largest, 1.56%, just
+below ``D = 2^k * 65/64``.
 The offset follows from the scale:
 
 ::
@@ -264,7 +284,8 @@ The template latency is counted in clk_core cycles from the edge that transfers 
 reconstructed template beat to the edge that loads both lists' scale and offset into the shadow sets of
 every lane.
 It is at most 24 cycles.
-``LATENCY`` reports the last and the largest value.
+``LATENCY`` takes a block's value at the edge after the shadow load and reports the last and the
+largest value.
 A LIC block whose first beat waits only for its parameters is issued at the first edge after the shadow
 load, and every lane loads its active set at the second, as that beat enters the lanes.
 A beat of a block's last pass that enters the lanes while the output queue is empty raises ``pred_valid``
@@ -308,6 +329,10 @@ A 64x64 block with two extra hypotheses takes 3 x 512 = 1,536 cycles plus the te
 Cycles are lost only when the hypothesis stream has a gap, when the output queue has no credit, when a
 LIC block's parameters are not yet loaded, after a gap that would make a buffer read meet a write, and
 after a pass of a block with fewer beats than the write latency.
+A pass that the next pass reads takes at least 8 cycles, so without LIC a 4x4 block with one extra
+hypothesis takes 10 cycles and an 8x4 block with two takes 20.
+With gapless streams and templates ahead, back-to-back LIC blocks issue at most one block every 20
+cycles: 4x4 blocks at 0.8 samples per cycle, 8x8 blocks at 3.2.
 For the sustained workload (back-to-back 64x64 blocks with two extra hypotheses, output always ready,
 templates ahead) the rate is at least 7.76 samples per cycle.
 
