@@ -218,6 +218,84 @@ After the release commit, ``scripts/levels.py`` gained a plain failure line for 
 description and left the flow's shared inputs for the check scripts (``6599c40``), which changed every
 stage's stamp; the flow rebuilt from synthesis there gave run 10's final DEF again.
 
+Quiet rule of the register file's gates
+=======================================
+
+The specification, section "Resets", keeps every pipeline valid low from a core reset until a stream
+transfer enters the domain, and section "Clock gating" lets a register write open the register file's
+gates.
+Up to ``033684d`` the reset rules ended the quiet run of all 223 gates on any AHB address phase, reads
+and accesses answered ERROR included, and the testbench accesses a register in the first fabric cycle
+after each core reset, so the rule was judged on few cycles.
+From ``f9ef13f`` a gate outside ``u_regs`` leaves its quiet run only on a stream transfer, and the four
+gates of the register file also on a register write that the core receives; each run reports the core
+cycles on which the quiet rule was judged.
+The RTL did not change.
+Quiet core cycles judged, by ``make reset-sim`` at each level (``033684d`` with a cycle count added to
+its checker in a scratch copy, and ``f9ef13f``), with no rule fault in any run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 841.75 ps, before
+     - 841.75 ps, after
+     - 769.23 ps, before
+     - 769.23 ps, after
+   * - four-state reset, without traffic
+     - 46
+     - 195
+     - 46
+     - 195
+   * - ``test=core_reset``
+     - 6
+     - 19
+     - 4
+     - 21
+   * - ``test=fabric_reset``
+     - 2
+     - 15
+     - 1
+     - 18
+   * - ``test=reset_min``, from either start
+     - 456
+     - 11,878
+     - 487
+     - 12,674
+
+The core resets counted in traffic fall from 116 to 5 in ``test=reset_min``, since a reset that follows
+only a register access is no longer one in traffic; each run still has the resets in traffic that it
+asks for.
+The fault ``solver_gate_after_read`` opens the parameter solver's block gate three core cycles after
+each register read that the core receives.
+With the earlier rule it passed every reset run at both levels, the testbench included; with the
+restored rule the four-state run fails with 6 faults and ``test=reset_min`` with 369 at 841.75 ps and
+365 at 769.23 ps:
+
+::
+
+   47.152 ns reset_x_tb.dut.u_solver.u_block_gate.u_reset_check: enable 1 after the reset with no transfer
+
+It is planted in the grade's configuration.
+
+A ``make signoff`` with ``SIGNOFF_ARGS=--release`` from a clean clone of ``f9ef13f``, with an empty HOME
+and the locked files beside it, rebuilt every stage from synthesis to run 10's final DEF and took 50
+minutes:
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 1505 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS osmanthus_mhp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  faults       25 of 25 items passed, 634 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS osmanthus_mhp_1300: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check passed, ``reset-sim`` at both levels with the counts above, and the recorded figures
+did not move.
+``make ci`` through ``.ci/run`` passed 11 of 11 in a fresh clone of ``395d832`` with an empty HOME and a
+bare environment, beside the release run.
+
 Not run
 =======
 

@@ -234,6 +234,6 @@ To build a release again, check out the second commit and run ``make signoff``.
      - SIGNOFF PASS, with the release bars
    * - 2.2
      - 11 (`record <11_release_2_2.rst>`__)
-     - ``3367759``, release 2.1's
-     - ``abf87d6``
+     - ``3367759``, release 2.1's; reset rule of the gates ``f9ef13f``
+     - ``f9ef13f`` (``abf87d6`` before the reset rule change)
      - SIGNOFF PASS at both clocks, with the release bars

@@ -35,7 +35,7 @@ release 2.1's goals, so its lock item reports that file; every other item is tha
 | 1.2 | 08 ([record](runs/08_release_1_2.rst)) | `ce10f4f`, a change in metal on the layout of 1.1 | `ce10f4f` | SIGNOFF PASS, with the release bars |
 | 2.0 | 09 ([record](runs/09_release_2_0.rst)) | `5b0831e`; testbench's phase read `a7f13d7` | `63e52b8`; `dc4a35a` rebuilt the layout before the testbench change (SIGNOFF OPEN) | SIGNOFF PASS, with the release bars |
 | 2.1 | 10 ([record](runs/10_release_2_1.rst)) | `3367759` | `46c31c6` | SIGNOFF PASS, with the release bars |
-| 2.2 | 11 ([record](runs/11_release_2_2.rst)) | `3367759`, release 2.1's | `abf87d6` | SIGNOFF PASS at both clocks, with the release bars |
+| 2.2 | 11 ([record](runs/11_release_2_2.rst)) | `3367759`, release 2.1's; reset rule of the gates `f9ef13f` | `f9ef13f` (`abf87d6` before the reset rule change) | SIGNOFF PASS at both clocks, with the release bars |
 
 **Release 2.2** is the current release: release 2.1's layout, unchanged, signed off at the chip's
 clock of 1.188 GHz by `signoff/osmanthus_mhp.toml` on the requirements' limits and at the 1.30 GHz grade
@@ -120,13 +120,18 @@ The placed cells are made up as follows (`make hold-breakdown`, run 10, the same
 ## Status
 
 **Release 2.2 is signed off at both clocks.** A `make signoff` with `SIGNOFF_ARGS=--release` from a
-clean clone of `abf87d6`, with an empty HOME and the locked files beside it, rebuilt every stage from
+clean clone of `f9ef13f`, with an empty HOME and the locked files beside it, rebuilt every stage from
 synthesis, gave a final DEF identical to run 10's (SHA-256 `a9fb7d4e...`) and SIGNOFF PASS with the
 release bars at both levels: `osmanthus_mhp` at 1.188 GHz (30 passed, faults 7 of 7, record 18 of 18)
-and `osmanthus_mhp_1300` at 1.30 GHz (30 passed, faults 24 of 24, record 18 of 18); frozen, antenna,
+and `osmanthus_mhp_1300` at 1.30 GHz (30 passed, faults 25 of 25, record 18 of 18); frozen, antenna,
 rebuilt and levels were not applicable. Every own check passed, at each level where it reads a clock.
-The two levels ran side by side, and the whole run took 43 minutes.
-`make ci` through `.ci/run` passed 11 of 11 in a fresh clone of `abf87d6` with an empty HOME.
+The two levels ran side by side, and the whole run took 50 minutes.
+`make ci` through `.ci/run` passed 11 of 11 in a fresh clone of `395d832` with an empty HOME.
+The reset rules of `f9ef13f` keep every clock gate outside the register file closed after a core reset
+until a stream transfer, and the register file's four until a stream transfer or a register write that
+the core receives; the fault `solver_gate_after_read` fails them (run 11's record, section "Quiet rule
+of the register file's gates").
+The release run of `abf87d6`, before that change, gave the same verdicts with 24 faults at the grade.
 
 Run 11 (`make signoff` with `--record` at `8bf2dd7`, layout of `3367759`) rebuilt the flow from synthesis
 on the changed constraint source to run 10's final DEF, and gave SIGNOFF PASS at the grade (29 passed,
